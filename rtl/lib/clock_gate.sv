@@ -1,0 +1,16 @@
+// Integrated clock gate, test enable for scan shift
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
