@@ -1,0 +1,184 @@
+// AXI4 read slave with a fixed latency from the address handshake and address-hashed contents
+module txg_tb_memory #(
+  parameter bit SOURCE = 0,
+  parameter int LATENCY = 600
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [63:0]  araddr,
+  input  logic [7:0]   arid,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [511:0] rdata,
+  output logic [7:0]   rid,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  import txg_tb_pkg::*;
+
+  burst_t per_id[256][$];
+  burst_t order[$];
+  burst_t active = null;
+  burst_t presented = null;
+  bit presenting = 0;
+  bit presenting_stray = 0;
+  bit presented_error = 0;
+  int stray_ids[$];
+  longint unsigned now = 0;
+  longint unsigned beats_returned = 0;
+  longint unsigned rready_low_cycles = 0;
+  longint unsigned empty_cycles = 0;
+
+  bit ar_waiting = 0;
+  bit [63:0] held_addr = '0;
+  bit [7:0] held_id = '0;
+  bit [7:0] held_len = '0;
+
+  initial begin
+    arready = 1'b1;
+    rvalid = 1'b0;
+    rdata = '0;
+    rid = '0;
+    rresp = '0;
+    rlast = 1'b0;
+  end
+
+  function automatic void remove_burst(burst_t b);
+    for (int i = 0; i < order.size(); i++) begin
+      if (order[i] == b) begin
+        order.delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void cancel_stray(int id);
+    for (int i = stray_ids.size() - 1; i >= 0; i--) begin
+      if (stray_ids[i] == id) stray_ids.delete(i);
+    end
+  endfunction
+
+  // Oldest ready bursts at the head of their ID, so that no burst starves
+  function automatic burst_t pick_burst();
+    burst_t candidates[$];
+    foreach (order[i]) begin
+      if (order[i].ready > now) break;
+      if (per_id[order[i].id][0] == order[i]) candidates.push_back(order[i]);
+      if (candidates.size() == 4) break;
+    end
+    if (candidates.size() == 0) return null;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic bit pick_stray(output bit [7:0] id);
+    int partition;
+    if (stray_ids.size() != 0) begin
+      id = stray_ids.pop_front();
+      return 1;
+    end
+    if (stray_partitions == 0 || $urandom_range(99) >= stray_percent) return 0;
+    partition = $urandom_range(3);
+    if (!stray_partitions[partition]) return 0;
+    id = {partition[1:0], 6'($urandom_range(63))};
+    return per_id[id].size() == 0 && !bench::id_outstanding(SOURCE, id);
+  endfunction
+
+  always @(posedge clk) begin
+    bit [7:0] stray_id;
+    burst_t b;
+    now++;
+    if (!rst_n) begin
+      for (int i = 0; i < 256; i++) per_id[i].delete();
+      order.delete();
+      stray_ids.delete();
+      active = null;
+      presented = null;
+      presenting = 0;
+      ar_waiting = 0;
+      rvalid <= 1'b0;
+      rlast <= 1'b0;
+      arready <= 1'b1;
+    end else begin
+
+      // Address channel
+      if (ar_waiting && checks_armed) begin
+        if (!arvalid) bench::fail($sformatf("%s: arvalid dropped before arready", bench::source_name(SOURCE)));
+        else if (araddr != held_addr || arid != held_id || arlen != held_len) begin
+          bench::fail($sformatf("%s: AR changed while waiting for arready", bench::source_name(SOURCE)));
+        end
+      end
+      if (arvalid && arready) begin
+        bench::address_request(SOURCE, araddr, arid, arlen, arsize, arburst);
+        b = new;
+        b.id = arid;
+        b.beat = araddr >> 6;
+        b.beats = int'(arlen) + 1;
+        b.ready = now + LATENCY;
+        per_id[arid].push_back(b);
+        order.push_back(b);
+        cancel_stray(arid);
+        ar_waiting = 0;
+      end else begin
+        ar_waiting = arvalid;
+        held_addr = araddr;
+        held_id = arid;
+        held_len = arlen;
+      end
+      arready <= ($urandom_range(99) >= arready_gap_percent);
+
+      // Data channel
+      if (!rready) rready_low_cycles++;
+      if (!presenting && order.size() == 0) empty_cycles++;
+      if (presenting && rready) begin
+        if (presenting_stray) begin
+          bench::note_stray(rid);
+        end else begin
+          if (presented_error) bench::note_error(SOURCE, presented.beat + presented.sent, presented.id);
+          presented.sent++;
+          beats_returned++;
+          if (presented.sent == presented.beats) begin
+            void'(per_id[presented.id].pop_front());
+            remove_burst(presented);
+            if (active == presented) active = null;
+            if (bench::burst_returned(SOURCE, presented.id) && $urandom_range(99) < after_last_stray_percent) begin
+              stray_ids.push_front(presented.id);
+            end
+          end
+        end
+        presenting = 0;
+      end
+      if (!presenting && $urandom_range(99) >= rvalid_gap_percent) begin
+        if (pick_stray(stray_id)) begin
+          presenting = 1;
+          presenting_stray = 1;
+          rid <= stray_id;
+          rdata <= {16{$urandom}};
+          rresp <= 2'b00;
+          rlast <= 1'b1;
+        end else begin
+          b = (memory_mode == 2 && active != null) ? active : pick_burst();
+          if (b != null) begin
+            active = b;
+            presented = b;
+            presenting = 1;
+            presenting_stray = 0;
+            presented_error = $urandom_range(99) < error_percent;
+            rid <= 8'(b.id);
+            rdata <= bench::memory_beat(SOURCE, b.beat + b.sent);
+            if (presented_error) rresp <= $urandom_range(1) ? 2'b10 : 2'b11;
+            else rresp <= ($urandom_range(99) < exokay_percent) ? 2'b01 : 2'b00;
+            rlast <= rlast_random ? 1'($urandom_range(1)) : (b.sent + 1 == b.beats);
+          end
+        end
+      end
+      rvalid <= presenting;
+    end
+  end
+
+endmodule
