@@ -40,7 +40,7 @@ Clocks and resets
 Reset behaviour
 ~~~~~~~~~~~~~~~
 
-Both resets may be asserted at any time, alone or together, and their assertion takes effect at once. Each is released inside the block on its own clock after a two-flop synchronizer, and released reset is seen by the logic behind a port only after further registers, so the port stays closed for a few cycles after the pin rises.
+Both resets may be asserted at any time, alone or together. Their assertion reaches the spine's logic within two cycles of its own clock, through a synchronizer that asserts at once and one register after it, and the partitions' logic one cycle later through a further register. Every port closes at the same edge as the logic behind it, so ``desc_ready``, ``rready``, ``arvalid``, ``desc_credit`` and the AHB-Lite side close within two cycles and ``tx*_tvalid`` within three. Each is released inside the block on its own clock after a two-flop synchronizer, and released reset is seen by the logic behind a port only after further registers, so the port stays closed for a few cycles after the pin rises.
 
 A core reset (``core_rst_n`` low) must last at least 32 ``core_clk`` cycles and at least 8 ``fab_clk`` cycles. It clears every tag, slot, credit, queue, buffer, counter and register of the core logic (configuration registers return to their reset values) and ends every transfer on the read, descriptor and stream interfaces. Data held in the staging SRAMs is not cleared and is never sent without being written again. While the core logic is in reset, the AHB-Lite slave answers every transfer with an ERROR response.
 
@@ -164,9 +164,9 @@ The host read port (``host_``, memory behind PCIe) and the device read port (``d
      - in
      - Accepted and not used. The block counts beats itself.
 
-Each segment is read in reads of up to eight 64-byte beats, counted from the segment's first beat, with a read also ending at each 4 KB boundary. Each read has an ID of its own for as long as it is outstanding, and is issued as AXI bursts of at most two beats with that ID, in address order. As AXI4 requires, bursts of one ID return in the order issued. Bursts of different IDs may return in any order and their beats may interleave. The partitions' requests are arbitrated round robin for each burst.
+Each segment is read in reads of up to eight 64-byte beats. The first read starts at the beat that holds the segment's first byte, each later read starts at the beat after the previous read's last, and a read also ends at each 4 KB boundary, so a 64-byte aligned 512 B segment that crosses no 4 KB boundary is one read wherever it lies. Each read has an ID of its own for as long as it is outstanding, and is issued as AXI bursts of at most two beats with that ID, in address order. As AXI4 requires, bursts of one ID return in the order issued. Bursts of different IDs may return in any order and their beats may interleave. The partitions' requests are arbitrated round robin for each burst.
 
-A beat with an error response is accepted like any other, and the packet that it belongs to is sent with ``tuser`` high on each of its beats, with bytes of undefined value in place of the failed data. A beat whose ID is not outstanding, or that comes after the last beat of its read, is accepted, dropped and counted in ``STRAY_DATA`` (two for a beat). No outstanding read is affected.
+A beat with an error response is accepted like any other, and the packet that it belongs to is sent with ``tuser`` high on each of its beats, with bytes of undefined value in place of the failed data. An ID is outstanding from the cycle in which its read is given a tag, which comes before the read's address handshake, until the read's slot is freed. A beat whose ID is not outstanding, or that comes after the last beat of its read, is accepted, dropped and counted in ``STRAY_DATA`` (two for a beat), and no read is affected. A beat with the ID of a read whose address has not yet been sent breaks the AXI protocol, and it is taken as that read's data. A stray beat with an error response counts in ``READ_ERRORS`` as well, and marks no packet.
 
 The memory may hold ``rvalid`` low for any time, and may return a beat in the first cycle after ``rready`` rises.
 
@@ -242,7 +242,7 @@ AHB-Lite register port
      - out
      - Read data, valid in the cycle in which ``hreadyout`` is high at the end of a read.
 
-A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. An address with no register reads as zero and ignores writes, with an OKAY response.
+A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. A transfer that the core logic has already carried out when the core reset starts may still end with OKAY, and the reset then clears what it wrote. An address with no register reads as zero and ignores writes, with an OKAY response.
 
 Registers
 ~~~~~~~~~
@@ -306,18 +306,18 @@ All registers are 32 bits and lie in the core logic. A read returns the value at
      - ``STRAY_DATA``
      - RO
      - 0
-     - Half-beats dropped for an ID that was not outstanding.
+     - Half-beats dropped because their ID was not outstanding or they came after the last beat of their read.
 
 Pools and order
 ~~~~~~~~~~~~~~~
 
-Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last byte has left on the stream. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
+Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last half has been read out of staging for the stream. The stream's output pipeline holds at most eight halves, so at most eight reads more than a pool's size can lie between their address handshake and the stream beat that carries their last byte. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 - Two descriptors for different ports: independent. Their reads may be issued and their packets sent in any order.
-- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the next packet that its port starts. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
+- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the packets that its port has not yet chosen to send. The drain chooses up to three packets ahead of the stream, so up to three packets of a queue that has just been disabled can still leave. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
 - A ``FLAGS`` write of 1 in the cycle in which the same flag is set again leaves the flag set.
 - Two AHB-Lite transfers: done in order, one at a time.
 - An AHB-Lite transfer and a core reset: the transfer ends with ERROR and has no effect.
