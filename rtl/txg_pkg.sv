@@ -2,7 +2,7 @@
 package txg_pkg;
 
   // tags and slots
-  localparam int NUM_TAGS = 48;
+  localparam int NUM_TAGS = 40;
   localparam int TAG_BITS = 6;
   localparam int NUM_SLOTS = 64;
   localparam int SLOT_BITS = 6;
@@ -13,7 +13,7 @@ package txg_pkg;
   localparam int NUM_PARTS = 4;
 
   // credits between the levels
-  localparam int LINK_CREDITS = 4;
+  localparam int LINK_CREDITS = 6;
   localparam int REQ_CREDITS = 2;
   localparam int DESC_CREDITS = 2;
 
