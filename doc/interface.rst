@@ -317,7 +317,7 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 - Two descriptors for different ports: independent. Their reads may be issued and their packets sent in any order.
-- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the packets that its port has not yet chosen to send. The drain chooses up to three packets ahead of the stream, so up to three packets of a queue that has just been disabled can still leave. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
+- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the packets that its port has not yet chosen to send. The drain chooses up to three packets ahead of the stream, so up to three packets of a queue that has just been disabled can still leave, besides a packet whose first beat is already on the stream. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
 - A ``FLAGS`` write of 1 in the cycle in which the same flag is set again leaves the flag set.
 - Two AHB-Lite transfers: done in order, one at a time.
 - An AHB-Lite transfer and a core reset: the transfer ends with ERROR and has no effect.

@@ -380,6 +380,11 @@ module txg_tb;
     $display("  host: rready low %0d cycles, no read outstanding %0d cycles; device: %0d and %0d",
              host_memory.rready_low_cycles, host_memory.empty_cycles, device_memory.rready_low_cycles,
              device_memory.empty_cycles);
+    if (host_memory.stray_beats + device_memory.stray_beats != 0) begin
+      $display("  stray beats: host %0d (%0d after a read's last), device %0d (%0d after a read's last)",
+               host_memory.stray_beats, host_memory.after_last_beats, device_memory.stray_beats,
+               device_memory.after_last_beats);
+    end
     for (int p = 0; p < PORTS; p++) begin
       $display("  tx%0d: %0d beats, %0d packets, peak reads host %0d device %0d", p, beats_taken[p], model_packets[p],
                peak_reads[p][0], peak_reads[p][1]);
@@ -682,9 +687,10 @@ module txg_tb;
   task automatic run_errors();
     initial_reset(40);
 
-    // Stray beats with nothing outstanding
+    // Stray beats with nothing outstanding, some with an error response
     stray_partitions = 4'hf;
     stray_percent = 30;
+    stray_error_percent = 25;
     wait_core(150);
     stray_percent = 0;
     stray_partitions = 4'h0;
@@ -694,7 +700,7 @@ module txg_tb;
     error_percent = 4;
     exokay_percent = 15;
     rlast_random = 1;
-    after_last_stray_percent = 8;
+    after_last_stray_percent = 20;
     stray_partitions = 4'b1000;
     stray_percent = 3;
     rvalid_gap_percent = 10;
@@ -708,6 +714,7 @@ module txg_tb;
     stray_percent = 0;
     stray_partitions = 4'h0;
     after_last_stray_percent = 0;
+    stray_error_percent = 0;
     error_percent = 0;
 
     // Malformed descriptors on every port
@@ -820,6 +827,17 @@ module txg_tb;
     bench::queue_enable_write(1, 32'hffff_ffff);
     bench::drain(8000);
     bench::pool_write(1, POOL_RESET, 1);
+
+    // Packets already chosen when their queue is disabled may still leave, up to three
+    ready_held_low[2] = 1;
+    for (int n = 0; n < 6; n++) bench::send_packet(2, 9, n % 2, 100 + 40 * n, n);
+    wait_core(1500);
+    bench::queue_enable_write(2, ~(32'h1 << 9));
+    ready_held_low[2] = 0;
+    wait_core(300);
+    $display("%0d of 6 packets of queue 9 left after it was disabled", 6 - expected[2][9].size());
+    bench::queue_enable_write(2, 32'hffff_ffff);
+    bench::drain(8000);
     finish_run();
   endtask
 
@@ -853,7 +871,7 @@ module txg_tb;
     end
     bench::drain(8000);
     for (int p = 0; p < PORTS; p++) begin
-      if (peak_reads[p][0] != 15 || peak_reads[p][1] != 15) begin
+      if (peak_reads[p][0] < 15 || peak_reads[p][1] < 15) begin
         $display("note: port %0d peak reads host %0d device %0d", p, peak_reads[p][0], peak_reads[p][1]);
       end
     end

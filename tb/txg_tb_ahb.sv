@@ -51,7 +51,8 @@ module txg_tb_ahb (
           if (hresp && !error_first) bench::fail($sformatf("AHB 0x%03h: ERROR response of one cycle", data_request.address));
           if (!hresp && error_first) bench::fail($sformatf("AHB 0x%03h: ERROR response not completed", data_request.address));
         end
-        // A transfer taken before the core reset may have been carried out already and end OKAY
+        // A transfer taken before the core reset may have been carried out already and end OKAY, and the
+        // tests then expect the reset values
         if (result.core_reset && !result.fab_reset && !hresp && checks_armed) begin
           bench::fail($sformatf("AHB %s 0x%03h taken during core reset ended OKAY",
                                 data_request.write ? string'("write") : string'("read"), data_request.address));

@@ -29,11 +29,14 @@ module txg_tb_memory #(
   bit presenting = 0;
   bit presenting_stray = 0;
   bit presented_error = 0;
+  bit stray_error = 0;
   int stray_ids[$];
   longint unsigned now = 0;
   longint unsigned beats_returned = 0;
   longint unsigned rready_low_cycles = 0;
   longint unsigned empty_cycles = 0;
+  longint unsigned stray_beats = 0;
+  longint unsigned after_last_beats = 0;
 
   bit ar_waiting = 0;
   bit [63:0] held_addr = '0;
@@ -78,9 +81,12 @@ module txg_tb_memory #(
 
   function automatic bit pick_stray(output bit [7:0] id);
     int partition;
-    if (stray_ids.size() != 0) begin
+    while (stray_ids.size() != 0) begin
       id = stray_ids.pop_front();
-      return 1;
+      if (bench::after_last_is_stray(SOURCE, id)) begin
+        after_last_beats++;
+        return 1;
+      end
     end
     if (stray_partitions == 0 || $urandom_range(99) >= stray_percent) return 0;
     partition = $urandom_range(3);
@@ -137,7 +143,8 @@ module txg_tb_memory #(
       if (!presenting && order.size() == 0) empty_cycles++;
       if (presenting && rready) begin
         if (presenting_stray) begin
-          bench::note_stray(rid);
+          bench::note_stray(rid, stray_error);
+          stray_beats++;
         end else begin
           if (presented_error) bench::note_error(SOURCE, presented.beat + presented.sent, presented.id);
           presented.sent++;
@@ -159,7 +166,9 @@ module txg_tb_memory #(
           presenting_stray = 1;
           rid <= stray_id;
           rdata <= {16{$urandom}};
-          rresp <= 2'b00;
+          stray_error = $urandom_range(99) < stray_error_percent;
+          if (stray_error) rresp <= $urandom_range(1) ? 2'b10 : 2'b11;
+          else rresp <= ($urandom_range(99) < exokay_percent) ? 2'b01 : 2'b00;
           rlast <= 1'b1;
         end else begin
           b = (memory_mode == 2 && active != null) ? active : pick_burst();

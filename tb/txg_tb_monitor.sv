@@ -28,8 +28,9 @@ module txg_tb_monitor (
                      desc_ready, host_rready, dev_rready, host_arvalid, dev_arvalid, tvalid, desc_credit);
   endfunction
 
-  // Core reset: the ports close at the second edge after assertion and open again from the 4th to the 16th edge
-  // after release. A value is sampled at the edge after the one that set it.
+  // Core reset: the spine's ports close at the second edge after assertion and the streams at the third, and
+  // the ready signals open again from the 4th to the 16th edge after release. A value is sampled at the edge
+  // after the one that set it.
   always @(posedge core_clk) begin
     bit [2:0] ready;
     ready = {dev_rready, host_rready, desc_ready};
@@ -40,9 +41,12 @@ module txg_tb_monitor (
       core_open = 0;
       ready_seen = '0;
       if (core_low_edges >= (first_core_reset ? 16 : 3)) begin
-        if (ready != 0 || host_arvalid || dev_arvalid || tvalid != 0 || desc_credit != 0) begin
+        if (ready != 0 || host_arvalid || dev_arvalid || desc_credit != 0) begin
           bench::fail($sformatf("port open at core edge %0d of a core reset: %s", core_low_edges, core_outputs()));
         end
+      end
+      if (core_low_edges >= (first_core_reset ? 16 : 4) && tvalid != 0) begin
+        bench::fail($sformatf("stream open at core edge %0d of a core reset: %s", core_low_edges, core_outputs()));
       end
     end else if (core_low_edges != 0) begin
       core_high_edges++;

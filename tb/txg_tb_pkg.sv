@@ -4,6 +4,8 @@ package txg_tb_pkg;
   localparam int PORTS = 4;
   localparam int QUEUES = 32;
   localparam int MAX_ERRORS = 25;
+  localparam int OUTPUT_HALVES = 8;
+  localparam int CHOSEN_AHEAD = 3;
 
   localparam bit [11:0] ID_ADDRESS = 12'h000;
   localparam bit [11:0] IDLE_ADDRESS = 12'h004;
@@ -40,6 +42,7 @@ package txg_tb_pkg;
   int stray_percent = 0;
   bit [3:0] stray_partitions = 4'b0000;
   int after_last_stray_percent = 0;
+  int stray_error_percent = 0;
   bit rlast_random = 0;
 
   // Stream sinks
@@ -60,7 +63,9 @@ package txg_tb_pkg;
     int queue;
     int number;
     int length = 0;
+    int taken = 0;
     bit closed = 0;
+    bit finished = 0;
     bit segment_source[$];
     longint unsigned segment_address[$];
     int segment_length[$];
@@ -71,6 +76,8 @@ package txg_tb_pkg;
   class read_t;
     int port;
     bit source;
+    packet_t packet;
+    int index;
     longint unsigned first_beat;
     int beats;
     longint unsigned next_beat;
@@ -92,6 +99,7 @@ package txg_tb_pkg;
   int packet_count = 0;
   read_t beat_owner[2][longint unsigned];
   read_t id_owner[2][256];
+  read_t id_last[2][256];
   read_t all_reads[$];
   bit error_beat[2][longint unsigned];
 
@@ -106,6 +114,8 @@ package txg_tb_pkg;
   longint unsigned beats_taken[PORTS] = '{0, 0, 0, 0};
   longint unsigned last_beat_cycle[PORTS] = '{0, 0, 0, 0};
   longint unsigned longest_gap[PORTS] = '{0, 0, 0, 0};
+  bit first_beat_waiting[PORTS] = '{0, 0, 0, 0};
+  int waiting_tid[PORTS] = '{0, 0, 0, 0};
 
   // Register model, cleared by a core reset
   int unsigned model_packets[PORTS] = '{0, 0, 0, 0};
@@ -118,6 +128,7 @@ package txg_tb_pkg;
   int host_pool[PORTS] = '{40, 40, 40, 40};
   int device_pool[PORTS] = '{24, 24, 24, 24};
   bit queue_held[PORTS][QUEUES];
+  int queue_grace[PORTS][QUEUES];
   int active_reads[PORTS][2];
   int peak_reads[PORTS][2];
 
@@ -226,6 +237,7 @@ package txg_tb_pkg;
         for (int q = 0; q < QUEUES; q++) begin
           expected[p][q].delete();
           queue_held[p][q] = 0;
+          queue_grace[p][q] = 0;
         end
         open_packet[p] = null;
         current[p] = null;
@@ -250,13 +262,13 @@ package txg_tb_pkg;
         error_beat[s].delete();
         for (int i = 0; i < 256; i++) begin
           id_owner[s][i] = null;
+          id_last[s][i] = null;
         end
       end
       all_reads.delete();
     endfunction
 
-    // Reads of a segment: up to eight beats from its first beat, a read also ending at each 4 KB boundary.
-    // The count starts again after the boundary, since only then does the largest packet need just 15 reads.
+    // Reads of a segment: up to eight beats, each read starting at the beat after the previous one's last
     static function automatic void plan_reads(packet_t packet, bit source, longint unsigned address, int length);
       longint unsigned first;
       longint unsigned last;
@@ -274,6 +286,8 @@ package txg_tb_pkg;
         r = new;
         r.port = packet.port;
         r.source = source;
+        r.packet = packet;
+        r.index = packet.read_end.size();
         r.first_beat = beat;
         r.beats = int'(stop - beat + 1);
         r.next_beat = beat;
@@ -368,6 +382,9 @@ package txg_tb_pkg;
         fail($sformatf("%s: ID reused while read at beat 0x%0h is outstanding", where, id_owner[source][id].first_beat));
       end else if (r.id >= 0 && r.id != int'(id)) begin
         fail($sformatf("%s: read continues under ID 0x%0h", where, r.id));
+      end else if (id_last[source][id] != null && id_last[source][id] != r && slot_held(id_last[source][id])) begin
+        fail($sformatf("%s: ID reused while the slot of read at beat 0x%0h is held (%0d bytes of stream up to its last byte)",
+                       where, id_last[source][id].first_beat, bytes_before_free(id_last[source][id])));
       end
       if (beat != r.next_beat) begin
         fail($sformatf("%s: expected the read's next beat 0x%0h (read 0x%0h, %0d beats)", where, r.next_beat,
@@ -376,19 +393,63 @@ package txg_tb_pkg;
       if (beat + length >= r.first_beat + r.beats) begin
         fail($sformatf("%s: burst runs past its read (0x%0h, %0d beats)", where, r.first_beat, r.beats));
       end
+      // A slot is freed when its last half enters the output pipeline, so a read is counted here until the
+      // stream beat with its last byte is taken, and the output pipeline's halves come on top of the pool.
       if (r.next_beat == r.first_beat) begin
         active_reads[r.port][source]++;
         if (active_reads[r.port][source] > peak_reads[r.port][source]) peak_reads[r.port][source] = active_reads[r.port][source];
-        if (active_reads[r.port][source] > (source ? device_pool[r.port] : host_pool[r.port])) begin
-          fail($sformatf("%s: port %0d holds %0d %s reads, pool is %0d (%0d of them in the packet on the stream)", where,
+        if (active_reads[r.port][source] > (source ? device_pool[r.port] : host_pool[r.port]) + OUTPUT_HALVES) begin
+          fail($sformatf("%s: port %0d holds %0d %s reads, pool is %0d and the output pipeline %0d (%0d of them in the packet on the stream)", where,
                          r.port, active_reads[r.port][source], source_name(source),
-                         source ? device_pool[r.port] : host_pool[r.port], reads_on_stream(r.port, source)));
+                         source ? device_pool[r.port] : host_pool[r.port], OUTPUT_HALVES, reads_on_stream(r.port, source)));
+        end else if (active_reads[r.port][0] + active_reads[r.port][1] > host_pool[r.port] + device_pool[r.port] + OUTPUT_HALVES) begin
+          fail($sformatf("%s: port %0d holds %0d host and %0d device reads, pools are %0d and %0d and the output pipeline %0d",
+                         where, r.port, active_reads[r.port][0], active_reads[r.port][1], host_pool[r.port],
+                         device_pool[r.port], OUTPUT_HALVES));
         end
       end
       r.next_beat = beat + length + 1;
       r.id = id;
       r.bursts_open++;
       id_owner[source][id] = r;
+      id_last[source][id] = r;
+    endfunction
+
+    // Stream bytes not yet taken on the read's port up to and including the read's last byte, at the least
+    static function automatic int bytes_before_free(read_t r);
+      packet_t packet;
+      int bytes;
+      packet = r.packet;
+      if (packet.finished) return 0;
+      bytes = packet.read_end[r.index] + 1 - packet.taken;
+      if (bytes < 0) return 0;
+      if (current[r.port] != null && current[r.port] != packet) bytes += current[r.port].length - current[r.port].taken;
+      return bytes;
+    endfunction
+
+    // A slot is freed once its read's last half has left staging, and the output pipeline holds at most
+    // eight halves, so any more untaken stream bytes up to the read's last byte mean the slot is still held.
+    static function automatic bit slot_held(read_t r);
+      return bytes_before_free(r) > OUTPUT_HALVES * 32;
+    endfunction
+
+    static function automatic bit read_returned(read_t r);
+      return r.next_beat == r.first_beat + r.beats && r.bursts_open == 0;
+    endfunction
+
+    // A beat after the last of its read is a stray only while the read still holds its ID. That is certain while
+    // another read of its packet from the same memory is still to return, since the packet cannot leave before.
+    static function automatic bit after_last_is_stray(bit source, bit [7:0] id);
+      read_t r;
+      r = id_last[source][id];
+      if (r == null || !read_returned(r)) return 0;
+      foreach (all_reads[i]) begin
+        if (all_reads[i].packet == r.packet && all_reads[i] != r && all_reads[i].source == source
+            && !read_returned(all_reads[i])) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // Reads of the packet now on the stream whose last byte has not left yet
@@ -425,9 +486,13 @@ package txg_tb_pkg;
       model_flags[id[7:6]] |= FLAG_READ_ERROR;
     endfunction
 
-    static function automatic void note_stray(bit [7:0] id);
+    static function automatic void note_stray(bit [7:0] id, bit error);
       model_stray[id[7:6]] += 2;
       model_flags[id[7:6]] |= FLAG_STRAY_DATA;
+      if (error) begin
+        model_read_errors[id[7:6]]++;
+        model_flags[id[7:6]] |= FLAG_READ_ERROR;
+      end
     endfunction
 
     static function automatic void start_packet(int port, int tid, bit user);
@@ -440,7 +505,10 @@ package txg_tb_pkg;
         return;
       end
       packet = expected[port][tid].pop_front();
-      if (queue_held[port][tid]) fail($sformatf("tx%0d: packet %0d of disabled queue %0d started", port, packet.number, tid));
+      if (queue_held[port][tid]) begin
+        if (queue_grace[port][tid] > 0) queue_grace[port][tid]--;
+        else fail($sformatf("tx%0d: packet %0d of disabled queue %0d started", port, packet.number, tid));
+      end
       expect_data[port].delete();
       expect_unknown[port].delete();
       user_expected = packet.closed;
@@ -505,7 +573,9 @@ package txg_tb_pkg;
         next_read[port]++;
       end
       position[port] += 32;
+      packet.taken = position[port];
       if (remaining <= 32) begin
+        packet.finished = 1;
         if (!last) begin
           fail($sformatf("tx%0d: packet %0d of %0d bytes has no tlast on its last beat", port, packet.number, packet.length));
           skipping[port] = 1;
@@ -513,6 +583,7 @@ package txg_tb_pkg;
         current[port] = null;
       end else if (last) begin
         fail($sformatf("tx%0d: packet %0d ends at byte %0d of %0d", port, packet.number, position[port], packet.length));
+        packet.finished = 1;
         current[port] = null;
       end
     endfunction
@@ -653,8 +724,17 @@ package txg_tb_pkg;
       end
       reg_write(port_register(port, QUEUE_ENABLE), value);
       model_queue_enable[port] = value;
+
+      // Packets that the drain has already chosen still leave, and so does one whose first beat waits on the
+      // stream, since tvalid may not fall before it is taken
       for (int q = 0; q < QUEUES; q++) begin
-        if (!value[q]) queue_held[port][q] = 1;
+        if (!value[q] && !queue_held[port][q]) begin
+          queue_held[port][q] = 1;
+          queue_grace[port][q] = expected[port][q].size() < CHOSEN_AHEAD ? expected[port][q].size() : CHOSEN_AHEAD;
+          if (first_beat_waiting[port] && waiting_tid[port] == q && expected[port][q].size() > CHOSEN_AHEAD) begin
+            queue_grace[port][q]++;
+          end
+        end
       end
     endtask
 

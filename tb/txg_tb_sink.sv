@@ -27,6 +27,7 @@ module txg_tb_sink #(
   always @(posedge clk) begin
     if (!rst_n || !checks_armed) begin
       waiting = 0;
+      first_beat_waiting[PORT] = 0;
     end else begin
       if (waiting) begin
         if (!tvalid) bench::fail($sformatf("tx%0d: tvalid dropped before tready", PORT));
@@ -36,6 +37,8 @@ module txg_tb_sink #(
       end
       if (tvalid && tready) bench::stream_beat(PORT, tdata, tkeep, tlast, tid, tuser);
       waiting = tvalid && !tready;
+      first_beat_waiting[PORT] = waiting && current[PORT] == null && !skipping[PORT];
+      waiting_tid[PORT] = tid;
       held_data = tdata;
       held_keep = tkeep;
       held_last = tlast;
