@@ -1,9 +1,9 @@
 // Read buffer of one partition on one read port
 //
-// Holds up to two beats as four halves and sends the oldest half on the
+// Holds a few beats as pairs of halves and sends the oldest half on the
 // partition's link in every cycle in which it holds a link credit. A beat is
-// written whole, at its R handshake, into the free pair of halves, and its
-// halves leave in order, half 0 first. Each pair counts its slack down from
+// written whole, at its R handshake, into the next free pair, and its halves
+// leave in order, half 0 first. Each pair counts its slack down from
 // WRITE_DEADLINE - 1 from the cycle it was written, so every half carries the
 // cycles left before staging must write it.
 module read_buffer
@@ -32,24 +32,33 @@ module read_buffer
   input  logic         link_credit
 );
 
-  logic [2:0]   occupancy;
-  logic [3:0]   send_select;
-  logic         send_slot;
-  logic         write_slot;
-  logic [2:0]   credits;
-  logic [2:0]   credits_next;
-  logic [2:0]   occupancy_after_write;
-  logic [2:0]   occupancy_after_idle;
-  logic [1:0]   slot_write;
-  logic [3:0]   half_clk;
-  logic [255:0] half_data [4];
-  logic [5:0]   slot_tag [2];
-  logic         slot_error [2];
-  logic [2:0]   slot_slack [2];
+  // A beat taken with more halves than this ahead of it would be written too
+  // late: its second half is sent that many cycles plus one after the handshake,
+  // captured a cycle later, and written two cycles after the capture.
+  localparam int AHEAD = WRITE_DEADLINE - 4;
+
+  // room for those halves and the beat
+  localparam int PAIRS = (AHEAD + 3) / 2;
+  localparam int HALVES = 2 * PAIRS;
+
+  logic [2:0]             occupancy;
+  logic [HALVES-1:0]      send_select;
+  logic [PAIRS-1:0]       send_pair;
+  logic [PAIRS-1:0]       write_select;
+  logic [2:0]             credits;
+  logic [2:0]             credits_next;
+  logic [2:0]             occupancy_after_write;
+  logic [2:0]             occupancy_after_idle;
+  logic [PAIRS-1:0]       slot_write;
+  logic [HALVES-1:0]      half_clk;
+  logic [255:0]           half_data [HALVES];
+  logic [5:0]             slot_tag [PAIRS];
+  logic                   slot_error [PAIRS];
+  logic [2:0]             slot_slack [PAIRS];
 
   // storage, one clock gate per half
-  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-    assign slot_write[slot] = write && (write_slot == 1'(slot));
+  for (genvar slot = 0; slot < PAIRS; slot++) begin : gen_slot
+    assign slot_write[slot] = write && write_select[slot];
 
     for (genvar half = 0; half < 2; half++) begin : gen_half
       clock_gate u_gate (
@@ -78,51 +87,59 @@ module read_buffer
 
     assign slot_tag[slot] = tag;
     assign slot_error[slot] = error;
+    assign send_pair[slot] = send_select[2*slot] || send_select[2*slot+1];
   end
 
   // link, AND-OR select on a one-hot pointer
   assign link_valid = (occupancy != 3'd0) && (credits != 3'd0);
-  assign send_slot = send_select[2] || send_select[3];
-  assign link_tag = slot_tag[send_slot];
-  assign link_error = slot_error[send_slot];
-  assign link_slack = slot_slack[send_slot];
 
   always_comb begin
     link_data = '0;
-    for (int half = 0; half < 4; half++) begin
+    link_tag = '0;
+    link_error = 1'b0;
+    link_slack = '0;
+    for (int half = 0; half < HALVES; half++) begin
       link_data = link_data | (half_data[half] & {256{send_select[half]}});
+    end
+    for (int slot = 0; slot < PAIRS; slot++) begin
+      link_tag = link_tag | (slot_tag[slot] & {6{send_pair[slot]}});
+      link_error = link_error | (slot_error[slot] && send_pair[slot]);
+      link_slack = link_slack | (slot_slack[slot] & {3{send_pair[slot]}});
     end
   end
 
-  // room for a whole beat next cycle
-  // A pair that holds one half frees at the edge that sends it, so three halves
-  // next cycle still leave room when a credit will be there to send one.
+  // Room for a whole beat next cycle: at most AHEAD halves left in front of it
+  // once next cycle's send, if a credit is there for it, has gone.
   assign credits_next = credits - 3'(link_valid) + 3'(link_credit);
   assign occupancy_after_write = occupancy + 3'd2 - 3'(link_valid);
   assign occupancy_after_idle = occupancy - 3'(link_valid);
-  assign room_after_write = (occupancy_after_write <= 3'd2) || (occupancy_after_write == 3'd3 && credits_next != 3'd0);
-  assign room_after_idle = (occupancy_after_idle <= 3'd2) || (occupancy_after_idle == 3'd3 && credits_next != 3'd0);
+  assign room_after_write = (occupancy_after_write <= 3'(AHEAD))
+                         || (occupancy_after_write == 3'(AHEAD + 1) && credits_next != 3'd0);
+  assign room_after_idle = (occupancy_after_idle <= 3'(AHEAD))
+                        || (occupancy_after_idle == 3'(AHEAD + 1) && credits_next != 3'd0);
 
   // pointers and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 3'd0;
-      send_select <= 4'b0001;
-      write_slot <= 1'b0;
+      send_select <= HALVES'(1);
+      write_select <= PAIRS'(1);
       credits <= 3'(LINK_CREDITS);
     end else begin
       occupancy <= occupancy + (write ? 3'd2 : 3'd0) - 3'(link_valid);
       if (link_valid) begin
-        send_select <= {send_select[2:0], send_select[3]};
+        send_select <= {send_select[HALVES-2:0], send_select[HALVES-1]};
       end
-      write_slot <= write_slot ^ write;
+      if (write) begin
+        write_select <= {write_select[PAIRS-2:0], write_select[PAIRS-1]};
+      end
       credits <= credits_next;
     end
   end
 
   // slack per pair, saturating at zero
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < PAIRS; slot++) begin
       if (!rst_n) begin
         slot_slack[slot] <= 3'd0;
       end else if (slot_write[slot]) begin

@@ -252,9 +252,9 @@ module staging_tb;
 
   // Read port: beats of a few open reads per stream, interleaved, enter the
   // spine buffer whenever rready allows, which the spine decides a cycle ahead:
-  // room for a beat after last cycle's write and send, or one half more when
-  // that cycle sent. The deadline of both halves is the sixth edge after the
-  // handshake.
+  // at most WRITE_DEADLINE - 4 halves left after last cycle's write and send,
+  // or one half more when that cycle sent. The deadline of both halves is edge
+  // WRITE_DEADLINE after the handshake.
   task automatic generate_beats();
     for (int s = 0; s < 2; s++) begin
       int slot;
@@ -455,7 +455,7 @@ module staging_tb;
         link_error[s] = 1'($urandom);
         link_slack[s] = 3'($urandom);
       end
-      spine_room[s] = (occupancy <= 2) || (occupancy == 3 && link_valid[s]);
+      spine_room[s] = (occupancy <= WRITE_DEADLINE - 4) || (occupancy == WRITE_DEADLINE - 3 && link_valid[s]);
     end
     if (drain_on && reads.size() == 0 && cycle < run_cycles) begin
       build_packet();
