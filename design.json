@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941176,
-      "target_ns": 0.941176
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
     },
     {
       "port": "fab_clk",
@@ -81,7 +81,8 @@
       "+test=both_resets +seed=7",
       "+test=errors +seed=8",
       "+test=registers",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=backlog +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

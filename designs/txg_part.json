@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941176,
-      "target_ns": 0.941176
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
     }
   ],
   "reset": {

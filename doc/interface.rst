@@ -311,7 +311,7 @@ All registers are 32 bits and lie in the core logic. A read returns the value at
 Pools and order
 ~~~~~~~~~~~~~~~
 
-Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last half has been read out of staging for the stream. The stream's output pipeline holds at most eight halves, so at most eight reads more than a pool's size can lie between their address handshake and the stream beat that carries their last byte. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
+Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last half has been read out of staging for the stream. The stream's output pipeline holds at most eight halves, so at most eight reads more than a pool's size can lie between their address handshake and the stream beat that carries their last byte. A port has 40 tags, so at most 40 of its reads are outstanding at once, whatever its pools hold. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty or every tag is in use, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -298,6 +298,8 @@ module txg_tb;
         if (traffic_ports[p] && pending[p].size() < 4) begin
           if (traffic_style == 0) begin
             bench::send_packet(p, next_queue(p), 1'((traffic_count[p] + p) & 1), 512, 64 * $urandom_range(7));
+          end else if (traffic_style == 2) begin
+            random_packet(p, next_queue(p), 2, 256, 50);
           end else begin
             random_packet(p, next_queue(p), 3, 700, 70);
           end
@@ -548,6 +550,9 @@ module txg_tb;
       tag = bench::ahb_issue(0, ID_ADDRESS, 0);
       wait_transfer_cycle(tag, k);
       assert_resets(1, 0);
+
+      // A malformed descriptor first on one port, of a queue that the port's next packet does not use
+      bench::send(k % PORTS, (next_queue(k % PORTS) + 16) % QUEUES, 0, bench::allocate(0, 64), 0, 0);
       fork
         hold_and_release(1, 0, 32, 8);
         bench::ahb_wait(tag, r);
@@ -665,6 +670,13 @@ module txg_tb;
     bench::send(p, q, 0, bench::allocate(0, 100), 100, 1, 42'(1) << $urandom_range(41));
     bench::send_packet(p, q, 1, 200, 7);
 
+    // Between whole packets, with last low so that a packet opened by mistake takes the next one
+    bench::send(p, q + 1, 0, bench::allocate(0, 64), 0, 0);
+    bench::send_packet(p, q + 2, 0, 150, 3);
+    bench::send(p, q, 1, bench::allocate(1, 64), 4097 + $urandom_range(4000), 0);
+    bench::send(p, q + 1, 1, bench::allocate(1, 64), 64, 0, 42'(1) << $urandom_range(41));
+    bench::send_packet(p, q, 0, 90, 5);
+
     // Each kind closing an open packet
     bench::send(p, q, 1, bench::allocate(1, 300, -1, 5), 300, 0);
     bench::send(p, q, 1, bench::allocate(1, 64), 0, 0);
@@ -685,7 +697,32 @@ module txg_tb;
   endtask
 
   task automatic run_errors();
+    int count;
     initial_reset(40);
+
+    // Malformed descriptors first after reset, one kind on each port, then a packet of another queue
+    bench::send(0, 2, 1, bench::allocate(1, 64), 0, 0);
+    bench::send(1, 2, 0, bench::allocate(0, 64), 4097 + $urandom_range(4000), 0);
+    bench::send(2, 2, 1, bench::allocate(1, 64), 64, 0, 42'(1) << $urandom_range(41));
+    bench::send(3, 2, 0, bench::allocate(0, 64), 0, 1);
+    count = 0;
+    while (!bench::credits_home() || pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() != 0) begin
+      wait_core(1);
+      count++;
+      if (count > 200) begin
+        bench::fail("malformed descriptors after reset: credits never returned");
+        break;
+      end
+    end
+    wait_core(20);
+    bench::reg_expect(IDLE_ADDRESS, 32'h0000_000f);
+    for (int p = 0; p < PORTS; p++) begin
+      bench::reg_expect(bench::port_register(p, BAD_DESCRIPTORS), model_bad[p]);
+      bench::reg_expect(bench::port_register(p, FLAGS), {28'h0, model_flags[p]});
+      bench::reg_expect(bench::port_register(p, PACKETS), 32'h0);
+    end
+    for (int p = 0; p < PORTS; p++) bench::send_packet(p, 5 + p, p % 2, 96 + 32 * p, p);
+    bench::drain(4000);
 
     // Stray beats with nothing outstanding, some with an error response
     stray_partitions = 4'hf;
@@ -879,6 +916,121 @@ module txg_tb;
     finish_run();
   endtask
 
+  // backlog: long lists of packets on one or two send queues, reads held back and returned back to back
+  task automatic wait_issued(bit [3:0] ports);
+    int quiet;
+    int last_unsent;
+    int unsent;
+    quiet = 0;
+    last_unsent = -1;
+    while (1) begin
+      unsent = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) unsent += unsent_reads[p] + pending[p].size();
+      end
+      if (unsent == 0) break;
+      quiet = unsent == last_unsent ? quiet + 1 : 0;
+      last_unsent = unsent;
+      if (quiet > 400) begin
+        bench::fail($sformatf("ports %04b: %0d reads never issued while their data was held back", ports, unsent));
+        break;
+      end
+      wait_core(1);
+    end
+    wait_core(20);
+  endtask
+
+  // Forty reads, 24 host and 16 device, since the specification gives no tag count and the port was seen to hold
+  // no more than forty reads at once although its pools have 64 slots
+  task automatic fill_reads(int p, int q);
+    for (int n = 0; n < 12; n++) bench::send(p, q, 0, bench::allocate(0, 1024, 0), 1024, 1);
+    for (int n = 0; n < 16; n++) bench::send(p, q + 1, 1, bench::allocate(1, 512, 0), 512, 1);
+  endtask
+
+  task automatic expect_idle(bit [31:0] value, string when);
+    bit [31:0] data;
+    bench::reg_read(IDLE_ADDRESS, data);
+    if (data != value) bench::fail($sformatf("IDLE reads 0x%08h %s, expected 0x%08h", data, when, value));
+  endtask
+
+  task automatic run_backlog();
+    longint unsigned strays;
+    int count;
+    initial_reset(40);
+
+    // Every packet of a port on one or two send queues
+    traffic_queues = '{32'h0000_0020, 32'h0006_0000, 32'h8000_0000, 32'h0000_0201};
+    traffic_style = 2;
+    traffic_on = 1;
+    wait_core(2500);
+    traffic_on = 0;
+    bench::drain(8000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: up to %0d packets waiting on one send queue", p, peak_queue_packets[p]);
+      if (peak_queue_packets[p] < 16) bench::fail($sformatf("bench: port %0d never had more than %0d packets on a queue", p, peak_queue_packets[p]));
+    end
+    expect_idle(32'h0000_000f, "after the queues drained");
+
+    // Port 2 alone: reads held back, then returned back to back in whole bursts with stray beats among them
+    memory_mode = 2;
+    rvalid_gap_percent = 0;
+    paused_partitions = '{4'b0100, 4'b0100};
+    fill_reads(2, 12);
+    wait_issued(4'b0100);
+    expect_idle(32'h0000_000b, "with the reads of port 2 outstanding");
+    strays = host_memory.stray_beats + device_memory.stray_beats;
+    stray_partitions = 4'b0100;
+    stray_percent = 8;
+    stray_error_percent = 20;
+    after_last_stray_percent = 30;
+    paused_partitions = '{4'b0000, 4'b0000};
+    count = 0;
+    while (!bench::all_returned(2) && count < 4000) begin
+      wait_core(1);
+      count++;
+    end
+    stray_partitions = 4'b0000;
+    stray_percent = 0;
+    after_last_stray_percent = 0;
+    stray_error_percent = 0;
+    bench::drain(8000);
+    expect_idle(32'h0000_000f, "after port 2 drained");
+    bench::reg_expect(bench::port_register(2, STRAY_DATA), model_stray[2]);
+    bench::reg_expect(bench::port_register(2, READ_ERRORS), model_read_errors[2]);
+    bench::reg_expect(bench::port_register(2, PACKETS), model_packets[2]);
+    $display("port 2 alone: longest run of rvalid host %0d device %0d cycles, %0d stray beats", host_memory.longest_stretch[2],
+             device_memory.longest_stretch[2], host_memory.stray_beats + device_memory.stray_beats - strays);
+    if (host_memory.longest_stretch[2] < 150 || device_memory.longest_stretch[2] < 100) bench::fail("bench: port 2 reads never returned back to back");
+    if (host_memory.stray_beats + device_memory.stray_beats - strays < 6) bench::fail("bench: too few stray beats among the reads of port 2");
+
+    // All four ports held back, then released together
+    paused_partitions = '{4'b1111, 4'b1111};
+    for (int p = 0; p < PORTS; p++) fill_reads(p, 4 * p + 2);
+    wait_issued(4'b1111);
+    expect_idle(32'h0000_0000, "with the reads of every port outstanding");
+    paused_partitions = '{4'b0000, 4'b0000};
+    bench::drain(8000);
+    expect_idle(32'h0000_000f, "after every port drained");
+
+    // Busy while a packet waits on its stream or is still open
+    memory_mode = 1;
+    ready_held_low[1] = 1;
+    bench::send_packet(1, 4, 1, 700, 3);
+    bench::send(3, 6, 0, bench::allocate(0, 300, -1, 17), 300, 0);
+    count = 0;
+    while (!(bench::all_returned(1) && bench::all_returned(3) && pending[1].size() == 0 && pending[3].size() == 0) && count < 3000) begin
+      wait_core(1);
+      count++;
+    end
+    wait_core(50);
+    expect_idle(32'h0000_0005, "with a packet held on tx1 and an open packet on port 3");
+    ready_held_low[1] = 0;
+    bench::send(3, 6, 1, bench::allocate(1, 200), 200, 1);
+    bench::drain(8000);
+    expect_idle(32'h0000_000f, "after both packets left");
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -925,6 +1077,10 @@ module txg_tb;
       "alignment": begin
         cycle_limit = 20000;
         run_alignment();
+      end
+      "backlog": begin
+        cycle_limit = 20000;
+        run_backlog();
       end
       default: begin
         bench::fail({"unknown test ", test});

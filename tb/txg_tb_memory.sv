@@ -37,6 +37,9 @@ module txg_tb_memory #(
   longint unsigned empty_cycles = 0;
   longint unsigned stray_beats = 0;
   longint unsigned after_last_beats = 0;
+  int stretch_partition = -1;
+  int stretch_cycles = 0;
+  int longest_stretch[PORTS] = '{0, 0, 0, 0};
 
   bit ar_waiting = 0;
   bit [63:0] held_addr = '0;
@@ -72,6 +75,7 @@ module txg_tb_memory #(
     burst_t candidates[$];
     foreach (order[i]) begin
       if (order[i].ready > now) break;
+      if (paused_partitions[SOURCE][order[i].id[7:6]]) continue;
       if (per_id[order[i].id][0] == order[i]) candidates.push_back(order[i]);
       if (candidates.size() == 4) break;
     end
@@ -92,7 +96,7 @@ module txg_tb_memory #(
     partition = $urandom_range(3);
     if (!stray_partitions[partition]) return 0;
     id = {partition[1:0], 6'($urandom_range(63))};
-    return per_id[id].size() == 0 && !bench::id_outstanding(SOURCE, id);
+    return per_id[id].size() == 0 && bench::stray_safe(id);
   endfunction
 
   always @(posedge clk) begin
@@ -140,6 +144,15 @@ module txg_tb_memory #(
 
       // Data channel
       if (!rready) rready_low_cycles++;
+      if (rvalid && int'(rid[7:6]) == stretch_partition) begin
+        stretch_cycles++;
+      end else begin
+        stretch_partition = rvalid ? int'(rid[7:6]) : -1;
+        stretch_cycles = rvalid ? 1 : 0;
+      end
+      if (stretch_partition >= 0 && stretch_cycles > longest_stretch[stretch_partition]) begin
+        longest_stretch[stretch_partition] = stretch_cycles;
+      end
       if (!presenting && order.size() == 0) empty_cycles++;
       if (presenting && rready) begin
         if (presenting_stray) begin

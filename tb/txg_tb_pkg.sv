@@ -44,6 +44,7 @@ package txg_tb_pkg;
   int after_last_stray_percent = 0;
   int stray_error_percent = 0;
   bit rlast_random = 0;
+  bit [3:0] paused_partitions[2] = '{4'b0000, 4'b0000};
 
   // Stream sinks
   int ready_percent[PORTS] = '{100, 100, 100, 100};
@@ -101,6 +102,8 @@ package txg_tb_pkg;
   read_t id_owner[2][256];
   read_t id_last[2][256];
   read_t all_reads[$];
+  int unsent_reads[PORTS] = '{0, 0, 0, 0};
+  int peak_queue_packets[PORTS] = '{0, 0, 0, 0};
   bit error_beat[2][longint unsigned];
 
   // Stream state
@@ -255,6 +258,7 @@ package txg_tb_pkg;
         device_pool[p] = 24;
         active_reads[p][0] = 0;
         active_reads[p][1] = 0;
+        unsent_reads[p] = 0;
       end
       model_overflow = 0;
       for (int s = 0; s < 2; s++) begin
@@ -296,6 +300,7 @@ package txg_tb_pkg;
           beat_owner[source][b] = r;
         end
         all_reads.push_back(r);
+        unsent_reads[packet.port]++;
         end_byte = (stop + 1) * 64;
         if (end_byte > address + length) end_byte = address + length;
         packet.read_end.push_back(packet.length + int'(end_byte - 1 - address));
@@ -307,6 +312,7 @@ package txg_tb_pkg;
     static function automatic void close_packet(int port, packet_t packet);
       expected[port][packet.queue].push_back(packet);
       open_packet[port] = null;
+      if (expected[port][packet.queue].size() > peak_queue_packets[port]) peak_queue_packets[port] = expected[port][packet.queue].size();
     endfunction
 
     // A descriptor taken by the block, with the rules for malformed ones
@@ -396,6 +402,7 @@ package txg_tb_pkg;
       // A slot is freed when its last half enters the output pipeline, so a read is counted here until the
       // stream beat with its last byte is taken, and the output pipeline's halves come on top of the pool.
       if (r.next_beat == r.first_beat) begin
+        unsent_reads[r.port]--;
         active_reads[r.port][source]++;
         if (active_reads[r.port][source] > peak_reads[r.port][source]) peak_reads[r.port][source] = active_reads[r.port][source];
         if (active_reads[r.port][source] > (source ? device_pool[r.port] : host_pool[r.port]) + OUTPUT_HALVES) begin
@@ -478,6 +485,22 @@ package txg_tb_pkg;
 
     static function automatic bit id_outstanding(bit source, bit [7:0] id);
       return id_owner[source][id] != null;
+    endfunction
+
+    // A stray ID is safe only while no read of its port can hold a tag without having sent its address, since
+    // a beat for such a tag is taken as that read's data. That is certain once every read that the port has
+    // taken has sent its first address and no further descriptor is on its way.
+    static function automatic bit stray_safe(bit [7:0] id);
+      int port;
+      port = id[7:6];
+      return unsent_reads[port] == 0 && pending[port].size() == 0 && !id_outstanding(0, id) && !id_outstanding(1, id);
+    endfunction
+
+    static function automatic bit all_returned(int port);
+      foreach (all_reads[i]) begin
+        if (all_reads[i].port == port && !read_returned(all_reads[i])) return 0;
+      end
+      return 1;
     endfunction
 
     static function automatic void note_error(bit source, longint unsigned beat, bit [7:0] id);
