@@ -356,7 +356,7 @@ Partition ports
      - One request credit returned.
    * - ``host_rd_valid``, ``host_rd_data[255:0]``, ``host_rd_tag[5:0]``, ``host_rd_error``, ``host_rd_slack[2:0]``
      - in
-     - One half-beat of read data, on four link credits. ``host_rd_slack`` is the number of cycles left before the half must be written to staging.
+     - One half-beat of read data, on six link credits. ``host_rd_slack`` is the number of cycles left before the half must be written to staging.
    * - ``host_rd_credit``
      - out
      - One link credit returned.

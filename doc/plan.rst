@@ -1,0 +1,553 @@
+Colorado-TXG plan
+=================
+
+Colorado-TXG is the transmit gather engine of the DPU's RDMA path. It takes gather descriptors, reads the payload of each packet from host memory (over PCIe) or from the accelerator's HBM, and sends the packet, in order within its send queue, on one of four 256-bit AXI4-Stream ports, one for each 200G port. The chip has two of these blocks. We build it in ASAP7 at 1.0625 GHz (941.176 ps) as one hardened partition, ``txg_part``, placed four times around a spine of standard cells in ``txg_top``. What is seen at the ports and registers is specified in the Colorado-TXG interface. This page explains how the block works and derives its sizes, floorplan, clocking and budgets.
+
+Data flow
+---------
+
+A descriptor enters the spine's ``desc_router``, which registers it at the port and queues it for the partition that its ``port`` field names. In the partition the ``splitter`` cuts each segment into reads and gives each read, in descriptor order, a tag and a 512-byte staging slot from the pool of its source. A read starts where the previous read of its segment ended and takes up to eight 64-byte beats, and it also ends at a 4 KB boundary. The partition sends the read to the spine's ``read_arbiter`` for its memory, which issues it as AXI bursts of one or two beats under the read's ID, ``{partition, tag}``.
+
+Read data returns in any order of IDs. The spine's ``read_router`` writes each beat into the buffer of the partition that the ID names and sends it on as two 256-bit halves over a link that runs on credits. The partition captures each half into a store, looks up its tag in the next cycle to find the half's bank and word from the read's slot, and writes the half into the staging SRAMs when the bank arbitration grants it. When every read of a packet has been written and the packet is closed, the ``drain`` reads the packet back at one half a cycle, and the aligner packs its bytes into 32-byte beats for the stream. Slots and tags return to their free lists as the drain passes them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Cells, requirements' estimate
+     - Cells, locked plan
+     - Cells, synthesis
+   * - ``txg_top``
+     - The spine (``txg_spine``, flattened into the top at synthesis) and four ``txg_part`` instances, ``u_part0`` to ``u_part3``
+     - 14,000 of its own
+     - 28,000
+     - 29,139 with 11,448 flops
+   * - ``txg_part``
+     - One transmit port with eight ``fakeram_256x128``
+     - 26,000
+     - 52,000
+     - 39,207 with 9,203 flops
+
+Most of the spine is its read buffers, and each read router alone has 4,225 flops, which is why the spine is about twice the requirements' estimate. The partition is instantiated with no parameter override. Its size follows the tag count ``NUM_TAGS`` in ``txg_pkg``, which is 40, the low end of the accepted range of 40 to 64. We chose the low end because the tag table costs about 70 flops a tag and the partition has to fit eight scan chains of 1,200 flops. The RTL is written to work at every value in the range, but only 40 is built and run.
+
+.. list-table:: Spine units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``reset``
+     - Synchronizes ``core_rst_n`` and ``fab_rst_n`` and registers the core reset once more near each partition, where it drives the partition's ``rst_n``.
+   * - ``desc_router``
+     - Registers each descriptor at the port, writes it into a two-entry queue for its port and pulses ``desc_credit`` when the partition takes it.
+   * - ``read_arbiter`` (host, device)
+     - Holds two requests for each partition and issues them as bursts of at most two beats, round robin over the partitions for each burst. Returns a request credit when a request's last burst is issued.
+   * - ``read_router`` (host, device)
+     - Writes each R beat into its partition's ``read_buffer`` of two pairs of halves, sends the halves on link credits and drives ``rready`` from a flop.
+   * - ``reg_file``
+     - The registers of the interface, on the core clock. Drives the ``cfg_*`` inputs of the partitions and counts their events.
+   * - ``ahb_slave``
+     - The AHB-Lite slave, on the fabric clock. Passes each transfer to ``reg_file`` by a four-phase handshake.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``splitter``
+     - Checks each descriptor, cuts segments into reads and sends them on two request credits once a tag and a slot are granted.
+   * - ``credits``
+     - Counts the host and device pools against ``cfg_host_slots`` and ``cfg_dev_slots``. Slots come from one free list of 64 and tags from one free list of ``NUM_TAGS``.
+   * - ``link_input`` (host, device)
+     - The store of six halves for its stream, written straight from the link. Looks up each half's bank and word in the cycle after capture, and frees the entry and returns its link credit when the half is written.
+   * - ``tag_table``
+     - For each tag its slot, source, queue, next half, halves written, beats, byte range, error and packet flags. For each queue a list of its tags in descriptor order.
+   * - ``staging``
+     - The two ``link_input`` stores, the bank arbitration (``staging_bank_arbiter``) and its grant registers, the eight SRAM wrappers, the read select, the capture register, the aligner and the stream output register.
+   * - ``drain``
+     - Picks, round robin, an enabled queue whose head packet is closed and complete, sends that packet to ``tlast``, and frees each slot and tag after its last half is read.
+
+Read data path
+--------------
+
+The read data path sets the credit pools, so it has a fixed bound. Each half of a beat must be written to its bank by edge 6 (``WRITE_DEADLINE``), counting the R handshake at the top's port as edge 0. With no waits the path is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Half 0
+     - Half 1
+   * - 0
+     - R handshake. The beat is written into the spine buffer of partition ``rid[7:6]`` and half 0 is sent on the link in the next cycle.
+     -
+   * - 1
+     - Captured into a free entry of the store with slack 5. Looked up and granted in the following cycle.
+     - Sent with slack 4.
+   * - 2
+     - The registered grant drives the SRAM pins.
+     - Captured, looked up and granted.
+   * - 3
+     - Written to its bank. The link credit leaves the partition.
+     - The registered grant drives the SRAM pins.
+   * - 4
+     -
+     - Written to its bank.
+   * - 6
+     - Deadline.
+     - Deadline.
+
+So a half is written two edges after its capture at the earliest, and half 0 may wait three cycles and half 1 two, in the spine buffer and at the bank together. The spine tells the partition how much of the budget is left in ``*_rd_slack``, which is ``5 - age`` for a beat that has waited ``age`` cycles in the buffer (saturating at 0). At capture the partition turns it into a deadline against its free-running ``now`` counter, ``now + slack + 1``, which is the value of ``now`` in the cycle that starts at the last edge at which the half may be written. In the lookup cycle ``deadline - now`` therefore equals the slack.
+
+Each stream has a store of ``LINK_CREDITS`` = 6 entries. A half from the link is written straight into a free entry at the edge at which the partition captures it. The entry was chosen by a registered one-hot pointer a cycle earlier, so the only path from the pin is the data wire. In the next cycle the tag table gives the read's slot ``s`` and the index ``j`` of the half within the read, and advances ``j``. The entry stores its bank ``(s + j) mod 4`` and word ``4s + j/4`` at the next edge and is then ready for the arbitration. Halves of one tag arrive in order because bursts of one ID return in order. A half whose tag is not outstanding, or whose ``j`` would pass the read's length, frees its entry at once, returns its credit and is counted as stray.
+
+``staging_bank_arbiter`` decides the access of all four banks for the next cycle from registered state only. Its candidates are the drain's read, which comes from the drain's flops, and every ready entry of both streams. A grant writes two edges later, so a stored half is urgent when ``deadline - now`` is 2 or less. At each bank an urgent write goes first (the earlier deadline, host first on a tie), then the drain's read, then the other writes. Each stream writes at most one half a cycle, its oldest half that the banks allow, or its next oldest when the other stream wins that bank. The grants are registered and drive the SRAM pins in the following cycle through one-hot AND-OR selects, and the SRAM writes at the next edge. The entry is freed at that edge, and its credit pulse leaves the partition from a flop at the same edge. Staging reports each write to the tag table, which counts halves written, and a read is complete when its count reaches twice its beats.
+
+The half being looked up can be granted in its lookup cycle as well. This bypass is what keeps a half that never waits at two edges from capture. It takes the grant when its bank has no other candidate and its stream has no ready half. A half with slack 3 or less is urgent on arrival, a cycle earlier than a stored half, and it then takes its bank from every other access unless its stream already has an urgent half waiting (host first when both streams' arrivals want one bank). This is needed because under steady traffic the spine sends a beat's halves with slack 3 and 2, and a stream writes only one half a cycle, so both halves must go in their lookup cycles.
+
+This path does not meet the bound in every case, and the bound is open. The pipeline model (``model/txg_pipeline.m``) follows the arbiter's rules line by line and finds a half written after edge 6 in a six-cycle trace: the drain holds bank 0 while both streams queue halves for it, and two urgent halves with one deadline meet there. The staging unit bench also writes halves after edge 6 under bank conflicts. A stream writes one half a cycle, so a half that loses its bank once keeps its stream a cycle behind until the link pauses. Meeting the bound needs a shorter write path, for example the next half's tag sent on the link a cycle ahead so that the lookup is done before capture, or two writes a cycle for each stream. Either is an architecture change and needs its own review. The bound is not relaxed in the meantime, because the pools are sized on it.
+
+Read buffers and the link
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read router has a ``read_buffer`` of two pairs of halves for each partition. A beat is written whole at its R handshake into a free pair, and the oldest half is sent on the link in every cycle in which the spine holds a link credit for that partition. ``rready`` comes from a flop. It is set for the next cycle only when every partition's buffer can take a whole beat, so nothing is ever dropped.
+
+A buffer can take a beat when at most ``WRITE_DEADLINE - 4`` = 2 halves would be ahead of it, counting this cycle's write and send and also next cycle's send, which is certain whenever the buffer is not empty and a credit is held. The limit comes from the write path. A beat taken with ``h`` halves ahead has its second half sent ``h + 1`` cycles after the handshake, captured a cycle later and written two edges after that, at edge ``h + 4``, so ``h`` is at most 2 for edge 6. Two halves ahead and the beat itself make the two pairs.
+
+The limit costs rate, because a beat is refused whenever its partition's buffer would hold more than two halves ahead of it. With only this cycle's send counted, the first write path reached 0.856 beats a cycle and 0.756 with whole-burst returns. With next cycle's send counted as well, the workload run measures 0.878 beats a cycle and the whole-burst run 0.779, against the 0.9 that each read port must carry (run 4). In those runs ``rready`` was low in 273 cycles of the host port's 2,500-cycle window and 280 of the device port's, spread evenly over the four buffers, and link credits, slots and request credits never stalled. The bench sends about 30% of beats to the same partition as the beat before, and each of those costs a cycle of ``rready``. With a third half allowed ahead (a write by edge 7) the rate was 0.933, but that breaks the bound. The rate is therefore open together with the bound, and the same shorter write path would fix both.
+
+Staging slots and banks
+-----------------------
+
+A partition has 64 slots of 512 bytes (16 halves), 32 KB in all, in four banks. Each bank is two ``fakeram_256x128`` used side by side as 256 words of 256 bits, with the low 128 bits of a word in one macro and the high 128 bits in the other. Half ``j`` of slot ``s`` lives in bank ``(s + j) mod 4`` at word ``4s + j/4``. Beat ``k`` of a read is halves ``2k`` and ``2k+1`` of its slot.
+
+For example, slot 5 uses words 20 to 23 of each bank. Its half 0 is in bank 1, word 20, half 3 in bank 0, word 20, half 4 in bank 1, word 21, and half 15 in bank 0, word 23. The two halves of a beat arrive a cycle apart and go to different banks, and the drain, reading a slot in order, visits each bank once every four cycles. At the full rate each bank sees 0.225 drain reads and 0.1125 writes from each stream a cycle, so it is busy 45% of the time.
+
+Sizes
+-----
+
+Tags and pools
+~~~~~~~~~~~~~~
+
+At 0.9 beats a cycle a port sends 28.8 bytes a cycle, which for the 512 B packets of the rate target is 0.05625 packets a cycle, half of them from each memory. A 64-byte aligned 512 B segment is one read, so each memory serves 0.028 reads a cycle for each partition. Little's law gives the tags and slots busy on average from the life of a read, counted from the grant of its tag and slot to the drain's read of its last half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of a read's life
+     - Host
+     - Device
+   * - From the grant through the request register, spine queue and arbiter to the AR register
+     - 4
+     - 4
+   * - The other three bursts, at the partition's share of the port (one burst in 9 cycles)
+     - 27
+     - 27
+   * - Memory latency
+     - 600
+     - 150
+   * - Second beat of the last burst, and the write of its halves
+     - 7
+     - 7
+   * - Drain of 16 halves
+     - 16
+     - 16
+   * - Life before any wait for the drain
+     - 654
+     - 204
+   * - Busy tags and slots (0.028 a cycle times the life)
+     - 18.4
+     - 5.7
+
+That is about 24 busy tags. The remainder covers the wait of a complete packet for the drain, which is busy 90% of the time at the full rate. With 40 tags the spare 16 cover an average wait of about 280 cycles for each read, with 48 about 420 and with 64 about 710. The reset pools of 40 host and 24 device slots hold more than twice the busy host and device slots. The partition is built with 40 tags (Levels and units), and the workload runs measure the rate at that count.
+
+The smallest pool
+~~~~~~~~~~~~~~~~~
+
+A packet is sent only when all of its data is in staging, so one packet must fit in each pool at once. The worst packet is four segments that each start at the last byte of a 4 KB page. Each segment's first read then carries one byte, and the rest needs one read for each 512 bytes started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Address
+     - Bytes
+     - Bytes of each read
+     - Reads
+   * - 1
+     - 0x0FFF
+     - 1,026
+     - 1, 512, 512, 1
+     - 4
+   * - 2
+     - 0x1FFF
+     - 1,026
+     - 1, 512, 512, 1
+     - 4
+   * - 3
+     - 0x2FFF
+     - 1,026
+     - 1, 512, 512, 1
+     - 4
+   * - 4
+     - 0x3FFF
+     - 1,018
+     - 1, 512, 505
+     - 3
+   * - Packet
+     -
+     - 4,096
+     -
+     - 15
+
+No packet needs more, because four single-byte reads leave at most 4,092 bytes, which four segments cannot spread over more than eleven further reads. So each pool must hold at least 15 slots, and the register file refuses a smaller one. Note that this count assumes that the count of eight beats restarts with each read. If it ran from the segment's first beat across a 4 KB cut, a segment starting at 0x0FFF would be cut at 0x1000 and then at 0x11C0, and the same packet could need 16 reads.
+
+With pools of 15 or more the port cannot deadlock while its queues are enabled. A packet's segments are consecutive among its port's descriptors, and reads take slots in descriptor order, so when the splitter waits for a slot each earlier packet has all of its slots. Those packets complete and drain, which frees all slots but the ones that the waiting packet holds, and it needs at most 15.
+
+Credits
+~~~~~~~
+
+Link credits are six for each partition and read port, one for each entry of the partition's store. A credit spent in cycle ``t`` is counted by the spine again at edge ``t+4`` at the earliest. The half is captured at edge ``t+1``, looked up and granted in cycle ``t+1``, drives the SRAM pins in cycle ``t+2`` and is written at edge ``t+3``, where its credit pulse leaves the partition. Four credits therefore keep the link at one half a cycle while no half waits, and the other two let it run on through two cycles in which halves wait for their banks.
+
+Request credits are two for each partition and read port. A request's round trip is four cycles when the arbiter is free (into the spine queue, out to the AR register with its credit pulse, back into the partition and on to the next request) and seven when it waits three turns for the other partitions. A partition that sends one-beat reads at its full share of the port (0.225 a cycle) then needs 0.225 times 7, about 1.6 credits. With 512 B reads the second credit holds the next read in the spine while the current read's four bursts go out.
+
+Descriptor credits are two for each port. A descriptor sent in cycle ``t`` is registered at edge ``t+1`` and queued at ``t+2``, the partition takes it at ``t+3``, and the credit pulse follows from a flop, so the source can send on that credit again about five cycles after it first spent it. Two credits give a port two descriptors in about five cycles, well above the one in 18 cycles that the workload needs, and the spine's queue has one entry for each credit, so a descriptor sent on a credit always has room.
+
+Drain read path
+~~~~~~~~~~~~~~~
+
+The drain's read is granted in the bank arbitration in cycle ``c``, like a write. The registered grant drives the SRAM address in cycle ``c+1``, the SRAM reads at edge ``c+2``, and ``rd_out`` is valid in cycle ``c+2`` only. The 4:1 bank select and the capture register must finish by edge ``c+3``. Taking the read into the arbitration makes the path from the drain to the stream a cycle longer than in the first write path. The aligner gives the drain four credits, enough for one read a cycle through the access and read stages, and the pipeline from the drain to the stream holds at most seven halves. The ASAP7 SRAM has only a typical Liberty view, with a clock-to-output of 218 ps, which sign-off derates by 10% at SS and FF. All figures in this budget are estimates until signoff timing measures the path at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the cycle
+     - ps
+   * - Cycle
+     - 941
+   * - Setup uncertainty
+     - 28
+   * - SRAM clock to ``rd_out``
+     - 240
+   * - Wire from the SRAM pins to the select, up to about 140 um (allowance)
+     - 150
+   * - 4:1 select of 256 bits (allowance)
+     - 100
+   * - Setup of the capture register (allowance)
+     - 50
+   * - 5% OCV on the wire and select
+     - 13
+   * - Left for clock skew and margin
+     - 360
+
+The SRAM clock pins hang on the register tree, so the SRAMs and the capture register share their tree up to its last levels.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition was planned at 54% utilization with the macros counted. The eight SRAMs are 16.72 by 84 um each, 11,236 um\ :sup:`2` together, so the core area is
+
+   A = (11,236 um\ :sup:`2` + N x a) / 0.54
+
+where ``N`` is the cell count and ``a`` the average cell area, both from synthesis. The first RTL (run 1) gave 53,824 cells with 12,272 flops. The second write path and 40 tags bring the partition to 39,207 cells with 9,203 flops. The outline is 138.24 by 272.16 um, on which the placed partition is at 55.3% with the macros counted.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The master is drawn with the spine on its west edge. The eight SRAMs stand upright in two rows of four, one row along the north end of the core and one along the south end, with their pins facing west. Banks 0 to 3 are the columns from west to east, with the low 128 bits in the north row and the high 128 bits in the south. The band between the rows holds the two stores and the bank grants on the west, the tag table, credits and splitter in the middle, and the read select, capture register, aligner and stream output register on the east.
+
+A third of the partition's M6 belongs to the top, in two bands of a sixth of the height (45.36 um) at the north and south ends, where the top runs the host and device buses from their edge pins to the spine. The bands lie over the SRAM rows. The partition routes its signals on M2 to M6 and keeps them out of M6 in the bands, while its M6 power straps and supply pins continue through the bands and count in the reserved third. Without them, the SRAMs under the bands would draw their current over more than 40 um of M5.
+
+.. list-table:: Partition pins (master orientation)
+   :header-rows: 1
+
+   * - Edge
+     - Span (fraction of the height from the south)
+     - Pins
+     - Count
+   * - West
+     - 0.03 to 0.28
+     - ``dev_rd_*``, ``dev_rd_credit``
+     - 268
+   * - West
+     - 0.29 to 0.38
+     - ``dev_req_*``, ``dev_req_credit``
+     - 69
+   * - West
+     - 0.39 to 0.48
+     - ``desc_*``, ``rst_n``
+     - 90
+   * - West
+     - 0.495 to 0.505
+     - ``core_clk``
+     - 1
+   * - West
+     - 0.52 to 0.61
+     - ``cfg_*``, ``idle``, ``event_*``, scan
+     - 68
+   * - West
+     - 0.62 to 0.71
+     - ``host_req_*``, ``host_req_credit``
+     - 69
+   * - West
+     - 0.72 to 0.97
+     - ``host_rd_*``, ``host_rd_credit``
+     - 268
+   * - East
+     - 0.34 to 0.66
+     - ``tx_*``
+     - 297
+
+Pins in the bands are on M4. The north and south edges have none.
+
+Top
+~~~
+
+The top is 326.592 by 563.760 um. The spine runs north to south in the middle, 39.744 um wide, and the partitions stand in mirrored pairs on either side, each with its master's west edge against the spine. The north and south partitions of a pair are 10.8 um apart, within the 12 um limit. Across, two partitions and the spine come to 316.224 um, and down, two partitions and the channel come to 555.120 um, with margins of 5.184 and 4.320 um for the pins. Every instance is placed on the 1.728 by 2.16 um grid, so sites and tracks line up in both orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Port
+     - Place
+     - Orientation
+   * - ``u_part0``
+     - 0
+     - north-west
+     - MY
+   * - ``u_part1``
+     - 1
+     - south-west
+     - MY
+   * - ``u_part2``
+     - 2
+     - north-east
+     - R0
+   * - ``u_part3``
+     - 3
+     - south-east
+     - R0
+
+MY keeps north and south, so the host links of all four partitions are at their north ends and the device links at their south ends. The host read registers and the AHB-Lite slave sit at the north end of the spine, the device read registers at the south end, and the descriptor router, read arbiters and register file near the middle. Each partition's reset register sits beside its ``rst_n`` pin. The host port, descriptors, AHB-Lite, clocks, resets and test pins are on the north edge, the device port on the south edge, and each stream on the outer edge level with its partition's ``tx_*`` pins. The top routes signals up to M7, and M8 and M9 carry power.
+
+Clocks and modes
+----------------
+
+One ``core_clk`` tree runs from the pin at the north edge, above the spine, down the middle of the spine to a central point between the pairs, and from there in an H to the four partition clock pins and to the spine's own leaves. The partition clock pins sit at mid-height on the spine edge, so all four are about 150 um from the central point and about 410 um of tree from the pin. Each partition's tree is built once in the master, so the west copies carry a mirrored tree. The SRAM clock pins are leaves of the register tree. ``fab_clk`` clocks only the AHB-Lite side at the north end of the spine.
+
+.. list-table:: Clock latency budget
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - ``core_clk`` pin to each partition's clock pin
+     - 300
+   * - Partition clock pin to its flops and SRAM clock pins
+     - 250
+   * - Insertion at the partitions' flops
+     - 550
+   * - Insertion at the spine's flops, balanced to the partitions'
+     - 550
+   * - Insertion limit
+     - 600
+   * - Skew across both levels (limit 100)
+     - under 60
+
+Each partition's SDC states the top's 300 ps as the source latency of ``core_clk``, and the flat extracted latency from the top's pin to each partition's clock pin must lie within 25 ps of it (275 to 325 ps). Each partition port is registered within a few microns of its pin, so the paths between the levels are short flop-to-flop paths that are timed with both trees in view.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - ``fab_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 941.176 ps
+     - 2 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Each mode has its own SDC, with 28 ps of setup and 8 ps of hold uncertainty. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF (0.77 V, 0 C). The SRAMs, which have only a typical view, are derated by 10% at every corner.
+
+Port budgets
+------------
+
+Each input and output of the partition is registered close to its pin, so one budget serves all ports and all four placements. The longest path outside the partition belongs to the placements farthest from their read registers, the host links of ``u_part1`` and ``u_part3`` and the device links of ``u_part0`` and ``u_part2``, which reach the spine's end over about 300 um. The other ports meet the spine near its middle, about 130 um from every partition, and the stream leaves a few microns from the top's pin, whose own budget is 375 ps.
+
+We give the outside 55% of the period, 518 ps. It covers the spine register's clock-to-output and the buffer select (about 110 ps), about 300 um of repeated wire (about 210 ps) and about 200 ps for the difference between the levels' trees and OCV, all estimated. The partition keeps 941 - 518 - 28 = 395 ps for the port buffer, the wire to its register and the setup, or on an output for the clock-to-output and the wire to the pin.
+
+.. list-table:: Partition budgets, counted from the mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Signal ports in ``func``
+     - 0 to 518
+     - 0 to 518
+   * - Signal ports in ``shift``
+     - 0 to 5,500
+     - 0 to 5,500
+
+The minimum is 0 on both levels, so each level meets hold at the boundary on its side of the pins, and the flat run checks the two together at both corners. Hold buffers must stay under 10% of the cell area. The top's own budgets are in the Colorado-TXG integration notes (Port budgets).
+
+Power
+-----
+
+The static drop is at most 3% on each rail, shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Grid
+   * - ``txg_part``
+     - 1% (about 7 mV)
+     - Rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch over the whole outline, the bands and SRAMs included. The M6 straps are the supply pins. M5 straps that cross an SRAM drop onto its M4 supply pins.
+   * - ``txg_top``
+     - 2% (about 14 mV)
+     - The spine's rails and straps as in the partition. M7 straps at 10.8 um land on the partitions' M6, and M8 and M9 straps at 25 um (50 um for each rail) lie under the bumps, at the chip's pitch of about 50 um.
+
+Each SRAM counts 3.5 mW, which is 28 mW for a partition and 112 mW for the block. The cells' power comes from the workload's activity and is measured in runs.
+
+Scan
+----
+
+Full scan uses ``SDFHx*`` flops. Our own odb script swaps them in after floorplan, because OpenROAD's ``scan_replace`` crashes on ASAP7, and stitches the chains after global placement. Each chain stays in one clock domain and holds at most 1,200 flops, so it loads in 12 us at 100 MHz. A partition has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), which hold up to 9,600 flops. The first RTL had 12,272 flops and needed chains of 1,601 (run 1), half of them in its input FIFOs and write queues. The second write path replaced both with the two stores, and with 40 tags the partition has 9,203 scan flops, at most 1,151 a chain. At the top, chain ``8p+k`` is chain ``k`` of partition ``p``, chains 32 to 42 run through the spine's core logic and chain 43 through its fabric logic.
+
+The reset synchronizers stay out of the chains, since they are the only flops with an asynchronous reset and no ASAP7 scan flop has one. In ``test_mode`` they are bypassed and the reset pins act directly. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with the test enable on ``scan_en``, so every gated register shifts.
+
+Resets
+------
+
+Each reset enters the spine asynchronously, asserts at once and is released on its own clock after a two-flop synchronizer. One more flop follows, so that the reset seen by the logic also asserts on the clock and all synchronous reset flops clear on the same edge. A core reset reaches the spine's logic through that flop and each partition through one more register beside it. So the spine's logic clears at the second core edge after the pin falls and the partitions' logic at the third. The spine's ports close with its logic, within two cycles, and ``tx*_tvalid``, which comes from a partition register, within three. On release the spine keeps its ports closed for two more cycles, while the partitions leave reset behind their own register, so ``desc_ready``, ``host_rready`` and ``dev_rready`` rise at the sixth edge at the earliest. The interface gives what each reset clears (Colorado-TXG interface, Reset behaviour). In short, a core reset clears the whole core logic and ends the traffic, while a fabric reset clears only the AHB-Lite slave.
+
+The minimum lengths come from the four-phase handshake between the AHB-Lite slave and the register file. The fabric side holds the address, write data and direction in registers that no reset clears, so a fabric reset cannot change a transfer that the core side is already using.
+
+A core reset must last until the fabric side has let go of any transfer. The core's reset flop asserts at the first core edge. The fabric side sees it through its synchronizer (up to three fabric edges), ends a waiting transfer with its two-cycle ERROR response and drops ``request``. The core side must see ``request`` low through its own synchronizer (up to three core edges) before it leaves reset, or a stale request would look like a new one. That is five fabric cycles and four core cycles, about 14 ns. The specification asks for 32 core cycles and 8 fabric cycles, which is about twice this in time and three fabric cycles in hand. Both counts are given because the clocks are independent, and at 1.0625 GHz and 500 MHz the 32 core cycles bind.
+
+A fabric reset must last until the core side has finished with the held transfer. The fabric logic clears at the second fabric edge, and ``request`` falls with it. A request that had just risen may still be taken by the core side, which needs up to three core edges to see it, one to do the access and raise ``acknowledge``, up to three to see ``request`` low and one to drop ``acknowledge``. The fabric side's synchronizer for ``acknowledge`` restarts with the reset, so ``acknowledge`` must be low by the time the reset is released. That is two fabric cycles and eight core cycles, about 12 ns or six fabric cycles. The specification asks for 8 fabric cycles and 8 core cycles, and at these clocks the 8 fabric cycles bind and leave about 4 ns in hand.
+
+Verification
+------------
+
+A Python reference model computes, from the descriptors and memory contents, the byte stream of each send queue, and the testbench compares the streams against it. The testbench is self-checking, sees only the top's ports and is written from the specification by someone other than the RTL's author. Its memory models return reads after 600 (host) and 150 (device) cycles, interleaving beats of different IDs at random or, in one run, returning each burst whole. It runs at the built tag count of 40, since the sign-off bench does not override parameters, and the rate at 48 and 64 tags is not measured.
+
+The protocol of reads, out-of-order data, credits and per-queue order is model-checked in Murphi at the smallest size at which requests collide (two queues, three tags, two slots in each pool). ``make model`` runs the models outside CI, including the runs that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``model/txg_messages.m``
+     - Ownership of tags and slots, data, per-queue order and freedom from deadlock. A message that a state does not expect is an error. Must fail with a host pool of one slot (deadlock) and with a stray beat still on its way when its tag is given to a new read.
+   * - ``model/txg_pipeline.m``
+     - The read data path of one partition cycle by cycle, from the spine buffer through the store, the lookup and the bank arbitration as built, against the drain's reads. No half is lost or doubled, and each is written by edge 6. The second write path misses the bound, so ``make model`` keeps this run as one that must fail until the path is shortened.
+   * - ``+test=workload``
+     - 64-byte aligned 512 B packets, half from each memory, on all 32 queues of all four ports. Prints ``FIGURE beats_per_cycle``, the lowest stream's rate over a 2,500-cycle window that opens 1,200 cycles after the ports open, against the goal of 0.9, and gives the activity for power.
+   * - ``+test=whole_burst``
+     - The same workload with each burst returned whole, against the same goal.
+   * - ``+test=segments``
+     - Packets of up to four segments at odd addresses and lengths on many queues, including the 15-read packet with both pools at 15.
+   * - ``+test=hold``
+     - One stream's ``tready`` held low for a long time while the other three keep their rate.
+   * - ``+test=core_reset``
+     - A core reset of the minimum length in mid-traffic, and an access on each port in the first cycle after it ends.
+   * - ``+test=fab_reset``
+     - A fabric reset of the minimum length in each cycle of a register write, with traffic running. The write takes effect whole or not at all.
+   * - ``+test=both_resets``
+     - Both resets at their minimum lengths, alone and together, from a random start state.
+   * - ``+test=errors``
+     - Error responses, malformed descriptors (a queue change inside a packet among them) and stray read data, with their flags and counters.
+   * - ``+test=registers``
+     - All registers, ``POOL_SIZE`` writes that must be refused (a pool below 15, a sum above 64, a busy port), and a ``FLAGS`` clear in the cycle that sets the flag.
+   * - ``+test=alignment``
+     - Segments at every 64-byte alignment and byte offset, and reads cut at 4 KB boundaries.
+   * - ``+test=backlog``
+     - Long send queues (every packet of a port on one or two queues), beats returned back to back for one partition, ``IDLE`` read while a port is busy, and stray beats among a port's own reads.
+   * - ``tests/unit/staging``
+     - Staging with spine read buffers, a tag table model and a slot model around it, with probes on the bank writes. Checks the data of every write and the edge-6 bound.
+   * - ``tests/unit/part``
+     - ``txg_part`` alone with a descriptor source, request queues, memories behind a link buffer and a stream sink, in ten cases (smallest pools, link pauses, a slow sink, long latency among them).
+   * - ``tests/unit/spine``
+     - ``txg_spine`` with behavioural partitions, memories and an AHB-Lite master.
+   * - Four-state reset simulation
+     - In Icarus, no control output is unknown after reset.
+   * - Scan shift simulation
+     - A pattern shifts through every chain of the netlist.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Plan
+     - Result
+   * - Rate, interleaved returns
+     - at least 0.9 beats a cycle
+     - open, see Read buffers and the link
+     - 0.878 (run 4), open
+   * - Rate, whole-burst returns
+     - at least 0.9 beats a cycle
+     - open, see Read buffers and the link
+     - 0.779 (run 4), open
+   * - Read data written after the R handshake
+     - by edge 6
+     - 3 (half 0), 4 (half 1) with no waits
+     - missed under bank conflicts in the pipeline model and the staging unit bench, open
+   * - Partition cells
+     - within 1.5 times the locked plan
+     - 52,000
+     - 39,207
+   * - Partition flops
+     - 9,600 (eight chains of 1,200)
+     -
+     - 9,203
+   * - Spine cells
+     - within 1.5 times the locked plan
+     - 28,000
+     - 29,139
+   * - Partition utilization, macros counted
+     -
+     - 54%
+     - 55.3% placed
+   * - Clock insertion
+     - 600 ps
+     - 550 ps
+     - measured in runs
+   * - Clock skew
+     - 100 ps
+     - under 60 ps
+     - measured in runs
+   * - Partition clock latency against the flat figure
+     - within 25 ps
+     - 300 ps stated
+     - measured in runs
+   * - Static IR drop
+     - 3% per rail
+     - 1% partition, 2% top
+     - measured in runs
+   * - SLVT cells
+     - at most 32%
+     -
+     - measured in runs
+   * - Hold buffers
+     - under 10% of cell area
+     -
+     - measured in runs
