@@ -1,0 +1,76 @@
+# txg_part, scan shift mode (ps, fF)
+
+# Core clock
+set period 10000
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical Liberty view only, so it is derated by 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan enable is held high, so every flop takes its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# The ports keep the functional mode's share, 55% of the period, for the
+# outside. At 10 ns that leaves ample setup margin across the boundary, and the
+# minimum of 0 keeps hold at the boundary inside the partition, as in
+# functional mode.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set budget [expr {0.55 * $period}]
+
+# The spine registers the reset once more next to each partition, so rst_n
+# carries only that register's clock-to-output, a few microns of wire and the
+# skew between the levels. A quarter of the period leaves the rest for
+# the reset's tree to every flop of the partition.
+set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Descriptors
+set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" desc_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" desc_*]
+set_output_delay {*}$outside -max $budget [get_ports desc_ready]
+set_output_delay {*}$outside -min 0 [get_ports desc_ready]
+
+# Read requests and their credits
+set_output_delay {*}$outside -max $budget [get_ports -filter "direction == output" *_req_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" *_req_*]
+set_input_delay {*}$outside -max $budget [get_ports *_req_credit]
+set_input_delay {*}$outside -min 0 [get_ports *_req_credit]
+
+# Read data links and their credits
+set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" *_rd_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" *_rd_*]
+set_output_delay {*}$outside -max $budget [get_ports *_rd_credit]
+set_output_delay {*}$outside -min 0 [get_ports *_rd_credit]
+
+# Transmit stream
+set_output_delay {*}$outside -max $budget [get_ports -filter "direction == output" tx_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" tx_*]
+set_input_delay {*}$outside -max $budget [get_ports tx_tready]
+set_input_delay {*}$outside -min 0 [get_ports tx_tready]
+
+# Configuration and events
+set_input_delay {*}$outside -max $budget [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$outside -max $budget [get_ports {idle event_*}]
+set_output_delay {*}$outside -min 0 [get_ports {idle event_*}]
+
+# Scan chains
+set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,80 @@
+# txg_part: synthesis through global placement, and the floorplan check
+
+PART_BUILD := build/part
+PART_RTL := rtl/txg_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+PART_FUNC_SDC := constraints/txg_part_func.sdc
+FLOW_COMMON := flow/common/platform.tcl flow/common/open.tcl
+PART_SETTINGS := flow/part/settings.tcl
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# Pictures are drawn without a display.
+export QT_QPA_PLATFORM := offscreen
+
+# One OpenROAD session: script, log and environment. It prints its run time,
+# and the log's end when it fails.
+part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
+  $(3) $(OPENROAD) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+  && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
+
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad
+
+part-synth: $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/scan_swap.odb
+part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/reports/layout.png
+part-check: $(PART_BUILD)/check.ok
+
+$(PART_BUILD)/synth.v: flow/common/synth.tcl flow/common/abc.script flow/common/platform.tcl $(PART_RTL)
+	@mkdir -p $(PART_BUILD)
+	start=$$(date +%s) && SYNTH_TOP=txg_part SYNTH_FILES="$(PART_RTL)" SYNTH_PERIOD=941 SYNTH_OUTPUT=$(PART_BUILD) \
+	  $(YOSYS) -q -l $(PART_BUILD)/synth.log -c flow/common/synth.tcl && echo "synthesis: $$(($$(date +%s) - start)) s" \
+	  || (grep -A3 "error" $(PART_BUILD)/synth.log | head -n 20; exit 1)
+	@grep -E "cells$$|Chip area" $(PART_BUILD)/synth_stat.txt
+
+$(PART_BUILD)/floorplan.odb: $(PART_BUILD)/synth.v flow/part/floorplan.tcl flow/part/pins.tcl \
+    $(PART_SETTINGS) $(FLOW_COMMON)
+	$(call part_openroad,flow/part/floorplan.tcl,$(PART_BUILD)/floorplan.log)
+
+$(PART_BUILD)/pdn.odb: $(PART_BUILD)/floorplan.odb flow/part/pdn.tcl $(FLOW_COMMON)
+	$(call part_openroad,flow/part/pdn.tcl,$(PART_BUILD)/pdn.log)
+
+$(PART_BUILD)/scan_swap.odb: $(PART_BUILD)/pdn.odb flow/part/scan_swap.tcl $(FLOW_COMMON)
+	$(call part_openroad,flow/part/scan_swap.tcl,$(PART_BUILD)/scan_swap.log)
+
+$(PART_BUILD)/global_place.odb: $(PART_BUILD)/scan_swap.odb flow/part/place.tcl flow/part/layers.tcl \
+    $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)
+	$(call part_openroad,flow/part/place.tcl,$(PART_BUILD)/global_place.log)
+
+$(PART_BUILD)/stitch.odb: $(PART_BUILD)/global_place.odb flow/part/scan_stitch.tcl $(PART_SETTINGS) $(FLOW_COMMON)
+	$(call part_openroad,flow/part/scan_stitch.tcl,$(PART_BUILD)/scan_stitch.log)
+
+$(PART_BUILD)/place.odb: $(PART_BUILD)/stitch.odb flow/part/resize.tcl flow/part/layers.tcl \
+    $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)
+	$(call part_openroad,flow/part/resize.tcl,$(PART_BUILD)/resize.log)
+
+# Placed timing at SS with the functional constraints, and the picture
+$(PART_BUILD)/reports/layout.png: $(PART_BUILD)/place.odb flow/common/report.tcl $(PART_FUNC_SDC) $(FLOW_COMMON)
+	$(call part_openroad,flow/common/report.tcl,$(PART_BUILD)/report.log,\
+	  REPORT_DB=$(PART_BUILD)/place.odb REPORT_SDC=$(PART_FUNC_SDC) REPORT_DIR=$(PART_BUILD)/reports)
+	@cat $(PART_BUILD)/reports/wns.txt $(PART_BUILD)/reports/tns.txt $(PART_BUILD)/reports/area.txt
+
+# Floorplan and scan check on the placed design
+$(PART_BUILD)/check.ok: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl $(PART_SETTINGS) \
+    signoff/txg_part.limits.toml
+	@rm -f $@ $(PART_BUILD)/check.txt
+	CHECK_DB=$(PART_BUILD)/place.odb CHECK_REPORT=$(PART_BUILD)/check.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(PART_BUILD)/check.log tests/floorplan/check_floorplan.tcl \
+	  > /dev/null; status=$$?; cat $(PART_BUILD)/check.txt; exit $$status
+	@touch $@
+
+# The check must fail on a placed design with one SRAM turned over, and must
+# have run to its end to count.
+part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl tests/floorplan/rotate_sram.tcl
+	@rm -f $(PART_BUILD)/bad/check.txt
+	$(call part_openroad,tests/floorplan/rotate_sram.tcl,$(PART_BUILD)/bad/rotate.log)
+	@if CHECK_DB=$(PART_BUILD)/bad/rotated.odb CHECK_REPORT=$(PART_BUILD)/bad/check.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(PART_BUILD)/bad/check.log \
+	  tests/floorplan/check_floorplan.tcl > /dev/null; then \
+	  echo "check passed a rotated SRAM"; exit 1; fi
+	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
