@@ -38,7 +38,7 @@ module aligner_output
   logic                  skid_clock;
 
   assign room = !skid_valid;
-  assign output_load = (!tx_tvalid || tx_tready) && (skid_valid || push);
+  assign output_load = !rst_n || ((!tx_tvalid || tx_tready) && (skid_valid || push));
   assign skid_load = push && tx_tvalid && !tx_tready;
 
   always_ff @(posedge clk) begin
@@ -60,7 +60,9 @@ module aligner_output
   );
 
   always_ff @(posedge output_clock) begin
-    if (skid_valid) begin
+    if (!rst_n) begin
+      tx_tlast <= 1'b0;
+    end else if (skid_valid) begin
       tx_tdata <= skid_data;
       tx_tkeep <= skid_keep;
       tx_tlast <= skid_last;
