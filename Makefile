@@ -1,0 +1,34 @@
+# Colorado-TXG build and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 4
+SIGNOFF_OUT := build/signoff
+
+include mk/model.mk
+include mk/part.mk
+include mk/top.mk
+include mk/tests.mk
+
+.PHONY: help bench mutants early ci signoff
+
+help:
+	@echo "make ci        what CI runs: lock, design, bench and mutants, the partition through global placement, early checks, floorplan check"
+	@echo "make bench     lock, design and bench at both levels"
+	@echo "make model     the Murphi models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+
+# function checks
+bench:
+	signoff run signoff/txg_top.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/txg_top.bench
+	signoff run signoff/txg_part.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/txg_part.bench
+
+mutants:
+	signoff run signoff/txg_top.toml -j $(JOBS) --only mutants --out $(SIGNOFF_OUT)/txg_top.mutants
+
+# constraints and taps before routing
+early: part-place top-synth
+	signoff run signoff/txg_part.toml -j $(JOBS) --early build/part/place.odb
+	signoff run signoff/txg_top.toml -j $(JOBS) --early build/top/synth/txg_top.v
+
+ci:
+	bash .ci/steps.sh
