@@ -49,7 +49,8 @@ $(TOP_BUILD)/synth/txg_top.v: $(TOP_RTL) $(TOP_PART_LIB) flow/common/synth.tcl \
 	mv $(TOP_BUILD)/synth/synth.v $@
 
 $(TOP_BUILD)/floorplan/txg_top.odb: $(TOP_BUILD)/synth/txg_top.v $(TOP_PART_LEF) $(TOP_PART_LIB) \
-    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
+    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/regions.tcl \
+    $(TOP_COMMON)
 	mkdir -p $(TOP_BUILD)/floorplan
 	FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
 	  $(call TOP_TIME,$(TOP_BUILD)/floorplan) \

@@ -3,7 +3,7 @@ include = "signoff/txg_part.limits.toml"
 design = "designs/txg_part.json"
 
 [files]
-synth = "build/part/synth/txg_part.v"
+synth = "build/part/synth.v"
 odb = "build/part/final/txg_part.odb"
 gds = "build/part/final/txg_part.gds"
 

@@ -79,6 +79,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 source $::env(FLOW_DIR)/top/pins.tcl
+source $::env(FLOW_DIR)/top/regions.tcl
 
 # Outline and partition places
 set report [open $output_dir/floorplan.rpt w]

@@ -66,14 +66,46 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 
+# New buffers and the few gates that no fence claimed are free, and the
+# legalizer keeps free cells out of every fence. A free cell that lands
+# inside a fence joins it and stays where the repair put it.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+  }
+}
+
 # Buffers that the timing-driven placer puts on long wires can land over a
-# partition, up to 70 um from the nearest row of the spine.
-detailed_placement -max_displacement {80 20}
+# partition, up to a partition's width (131 um) from the spine. Level with the
+# north fences the nearest free rows lie below them, up to 160 um away.
+set displacement {140 170}
+join_fences
+detailed_placement -max_displacement $displacement
+report_stage placed
+
+# Setup repair with a little margin, then legalize again
+repair_timing -setup -setup_margin 20
+join_fences
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
-report_stage placed
+report_stage repaired
 check_setup -verbose > $output_dir/check_setup.rpt
 
 write_db $output_dir/txg_top.odb
