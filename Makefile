@@ -32,3 +32,9 @@ early: part-place top-synth
 
 ci:
 	bash .ci/steps.sh
+
+# The flow ends at global placement, so a whole sign-off can't run yet and
+# this target fails after building what exists.
+signoff: part-place top-place
+	@echo "signoff: clock trees, routing, GDS and the hand-off views are not written yet; see signoff/pending"
+	@exit 1
