@@ -8,6 +8,7 @@ include mk/model.mk
 include mk/part.mk
 include mk/top.mk
 include mk/tests.mk
+include mk/read_path.mk
 
 .PHONY: help bench mutants early ci signoff
 

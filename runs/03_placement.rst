@@ -23,6 +23,14 @@ The placer did not reach its routability target (final weighted congestion 1.098
 
 .. image:: txg_part_place.png
 
+A later run added ``repair_timing`` with a 20 ps margin after legalization. It closed the last path, at a small cost in cells and SLVT share::
+
+    wns max 0.00
+    tns max 0.00
+    cells            6683.1 um2  40819 cells
+    utilization        55.6 %
+    flavour SL         3743     9.2 %
+
 Not checked: clock tree, routing, hold at FF, shift-mode timing, and the M6 band reservation, which only a routed database shows.
 
 Top

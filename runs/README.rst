@@ -39,12 +39,12 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
    * - 3
      - ``txg_part``, second write path, 40 tags
      - global placement, repair
-     - -6.6
-     - -6.6
+     - 0 (-6.6 before ``repair_timing``)
+     - 0
      - +20.4
      -
      -
-     - 6,618
+     - 6,683
      - ``03_placement.rst``
    * - 3
      - ``txg_top``, provisional partition views

@@ -19,6 +19,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_suffix
 repair_design
 
 detailed_placement
+
+# Setup repair with a little margin, then legalize again
+repair_timing -setup -setup_margin 20
+detailed_placement
 check_placement -verbose
 
 write_db build/part/place.odb

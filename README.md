@@ -13,13 +13,13 @@ The design is **not signed off**. Both levels are placed at full size; clock tre
 | Stream rate, 512 B packets, beats of different IDs interleaved | at least 0.9 beats a cycle | 0.878 (miss) | bench `+test=workload`, runs 4 and 5 |
 | Stream rate, each two-beat burst returned whole | 0.9 beats a cycle | 0.779 (miss) | bench `+test=whole_burst`, run 4 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.878, 0.882, 0.850 (miss) | `make tag-count`, run 5 |
-| Every half-beat written to staging by edge 6 after its R handshake | edge 6 | missed under bank conflicts (staging unit bench, pipeline model) | runs 2 and 4 |
-| Core clock | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | after placement, ideal clocks: -6.6 ps (partition, one path), +20.7 ps (top, provisional partition views) | run 3 |
+| Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 167 of every 1000 halves later, the worst at edge 13 (miss) | `make read-path`, runs 2 and 4 |
+| Core clock | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | after placement and repair, ideal clocks: 0 ps (partition), +20.7 ps (top, provisional partition views) | run 3 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,207 after synthesis, 9,203 flops, 40 tags | run 3 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
-| Partition utilization | 54% | 55.4% (placed, macros counted), outline 131.328 x 259.2 um | run 3 |
+| Partition utilization | 54% | 55.6% (placed, macros counted), outline 131.328 x 259.2 um | run 3 |
 | Scan chains per partition | eight of at most 1,200 flops | eight of 1,151 | run 3 |
-| SLVT share | at most 32% of cells | 8.3% (partition, placed) | run 3 |
+| SLVT share | at most 32% of cells | 9.2% (partition, placed) | run 3 |
 | Insertion delay, skew, port clock latency, hold buffers, IR drop | 600 ps, 100 ps, 25 ps, 10%, 1% and 2% | not yet measured: no clock tree or routing | |
 | Channels between partitions | at most 12 um | 10.8 um, die 312.768 x 537.840 um | run 3 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
@@ -57,9 +57,8 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 The full list, with figures, is `signoff/pending`. In short:
 
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (runs/04_stream_rate.rst).
-- The edge-6 bound itself is missed under bank conflicts: the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) both show halves written later. Both misses need a shorter write path, which is an architecture change for review.
+- The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
 - Nothing is built past placement: no clock trees, routing, GDS, hand-off views, flat timing, clock report, IR drop, scan shift simulation or whole sign-off run. The top is placed with provisional partition views, so its figures are estimates.
-- The partition misses setup by 6.6 ps on one path from `host_rd_valid` after placement.
 - RTL freeze is not declared, so coverage is not yet in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
