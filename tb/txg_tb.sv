@@ -1012,6 +1012,27 @@ module txg_tb;
     bench::drain(8000);
     expect_idle(32'h0000_000f, "after every port drained");
 
+    // Every read of all four ports due, then returned a beat at a time for partitions 0, 1, 2, 3 in turn on both
+    // read ports, which must take a beat in every cycle of the run
+    memory_mode = 3;
+    paused_partitions = '{4'b1111, 4'b1111};
+    for (int p = 0; p < PORTS; p++) fill_reads(p, 4 * p + 2);
+    wait_issued(4'b1111);
+    count = 0;
+    while (!(host_memory.all_due() && device_memory.all_due()) && count < 1000) begin
+      wait_core(1);
+      count++;
+    end
+    paused_partitions = '{4'b0000, 4'b0000};
+    bench::drain(8000);
+    expect_idle(32'h0000_000f, "after the partition rotation");
+    $display("partition rotation: host %0d beats in %0d cycles, device %0d beats in %0d cycles",
+             host_memory.longest_rotation_beats, host_memory.longest_rotation_cycles,
+             device_memory.longest_rotation_beats, device_memory.longest_rotation_cycles);
+    if (host_memory.longest_rotation_beats < 400 || device_memory.longest_rotation_beats < 400) begin
+      bench::fail("bench: reads never returned in a long partition rotation");
+    end
+
     // Busy while a packet waits on its stream or is still open
     memory_mode = 1;
     ready_held_low[1] = 1;

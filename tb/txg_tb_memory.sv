@@ -41,6 +41,16 @@ module txg_tb_memory #(
   int stretch_cycles = 0;
   int longest_stretch[PORTS] = '{0, 0, 0, 0};
 
+  // Partition rotation runs
+  bit presented_rotation = 0;
+  int rotation_next = 0;
+  int rotation_cycles = 0;
+  int rotation_beats = 0;
+  int rotation_late = 0;
+  int recent_partitions[$];
+  int longest_rotation_beats = 0;
+  int longest_rotation_cycles = 0;
+
   bit ar_waiting = 0;
   bit [63:0] held_addr = '0;
   bit [7:0] held_id = '0;
@@ -83,6 +93,43 @@ module txg_tb_memory #(
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
+  // A burst of one partition that is due and at the head of its ID
+  function automatic burst_t partition_burst(int partition);
+    burst_t candidates[$];
+    foreach (order[i]) begin
+      if (order[i].ready > now) break;
+      if (paused_partitions[SOURCE][order[i].id[7:6]] || int'(order[i].id[7:6]) != partition) continue;
+      if (per_id[order[i].id][0] == order[i]) candidates.push_back(order[i]);
+    end
+    if (candidates.size() == 0) return null;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  // A run starts only when every partition has a beat due, and it ends at the first partition with none
+  function automatic burst_t rotation_burst();
+    burst_t b;
+    if (!presented_rotation) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (partition_burst(p) == null) return null;
+      end
+      rotation_next = 0;
+    end
+    b = partition_burst(rotation_next);
+    if (b != null) rotation_next = (rotation_next + 1) % PORTS;
+    return b;
+  endfunction
+
+  function automatic bit all_due();
+    return order.size() == 0 || order[$].ready <= now;
+  endfunction
+
+  function automatic string recent_list();
+    string text;
+    text = "";
+    foreach (recent_partitions[i]) text = {text, $sformatf(" %0d", recent_partitions[i])};
+    return text;
+  endfunction
+
   function automatic bit pick_stray(output bit [7:0] id);
     int partition;
     while (stray_ids.size() != 0) begin
@@ -110,6 +157,11 @@ module txg_tb_memory #(
       active = null;
       presented = null;
       presenting = 0;
+      presented_rotation = 0;
+      rotation_cycles = 0;
+      rotation_beats = 0;
+      rotation_late = 0;
+      recent_partitions.delete();
       ar_waiting = 0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
@@ -154,6 +206,37 @@ module txg_tb_memory #(
         longest_stretch[stretch_partition] = stretch_cycles;
       end
       if (!presenting && order.size() == 0) empty_cycles++;
+
+      // Partition rotation: rready high from the fifth cycle of the run to its end
+      if (presenting && presented_rotation) begin
+        rotation_cycles++;
+        if (rotation_cycles >= 5 && !rready) begin
+          rotation_late++;
+          if (rotation_late <= 3) begin
+            bench::fail($sformatf("%s: rready low in cycle %0d of a run of beats in partition rotation, beats for partitions%s taken and one for %0d offered",
+                                  bench::source_name(SOURCE), rotation_cycles, recent_list(), rid[7:6]));
+          end
+        end
+        if (rready) begin
+          rotation_beats++;
+          recent_partitions.push_back(int'(rid[7:6]));
+          if (recent_partitions.size() > 6) void'(recent_partitions.pop_front());
+        end
+        if (rotation_beats > longest_rotation_beats) begin
+          longest_rotation_beats = rotation_beats;
+          longest_rotation_cycles = rotation_cycles;
+        end
+      end else if (rotation_cycles != 0) begin
+        if (rotation_late > 3) begin
+          bench::fail($sformatf("%s: rready low in %0d cycles from the fifth of a run of %0d beats in partition rotation",
+                                bench::source_name(SOURCE), rotation_late, rotation_beats));
+        end
+        rotation_cycles = 0;
+        rotation_beats = 0;
+        rotation_late = 0;
+        recent_partitions.delete();
+      end
+
       if (presenting && rready) begin
         if (presenting_stray) begin
           bench::note_stray(rid, stray_error);
@@ -174,7 +257,9 @@ module txg_tb_memory #(
         presenting = 0;
       end
       if (!presenting && $urandom_range(99) >= rvalid_gap_percent) begin
-        if (pick_stray(stray_id)) begin
+        b = memory_mode == 3 ? rotation_burst() : null;
+        presented_rotation = b != null;
+        if (b == null && pick_stray(stray_id)) begin
           presenting = 1;
           presenting_stray = 1;
           rid <= stray_id;
@@ -184,7 +269,7 @@ module txg_tb_memory #(
           else rresp <= ($urandom_range(99) < exokay_percent) ? 2'b01 : 2'b00;
           rlast <= 1'b1;
         end else begin
-          b = (memory_mode == 2 && active != null) ? active : pick_burst();
+          if (b == null) b = (memory_mode == 2 && active != null) ? active : pick_burst();
           if (b != null) begin
             active = b;
             presented = b;
@@ -199,6 +284,7 @@ module txg_tb_memory #(
           end
         end
       end
+      if (!presenting) presented_rotation = 0;
       rvalid <= presenting;
     end
   end
