@@ -26,3 +26,7 @@ The cause is the spine buffer's rule for taking a beat. A half is written to its
 The staging unit bench also shows halves written after edge 6 under bank conflicts, between 4 and about 1,500 halves in 20,000-cycle runs. A stream writes at most one half a cycle, so a half that loses its bank once keeps its stream a cycle behind until the link pauses.
 
 Both misses stay open. Meeting the rate and the bound together needs a shorter write path, for example the tag of the next half sent on the link a cycle ahead so that the lookup is done before capture, or two writes a cycle for each stream. Either is an architecture change that needs its own review.
+
+The read-path test (``make read-path``) then measured the bound on the real spine router and partitions, with every half's SRAM write matched to its R handshake: 167 of every 1000 halves were written after edge 6, and the worst at edge 13 (seed 1; seeds 2 and 3 gave 171 and 164). Most halves reach the partition's store four edges after the handshake, so even the earliest write, two edges after capture, only just makes edge 6.
+
+A rewrite of the bank arbiter was tried, in which a stream that loses its first bank writes its second and an urgent arrival gives way to the other stream's stored urgent half. It cut the worst case from 13 edges to 9 on six seeds, but the late halves only from 165 to 159 per 1000 on average, and it took about 50 ps of the arbiter path's slack. A probe showed that a stream wasted a free bank in only about 1% of its busy cycles, so the limit is one write a cycle for each stream, not the choice of half. The rewrite was not kept.
