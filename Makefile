@@ -37,8 +37,18 @@ early: part-place top-synth
 ci:
 	bash .ci/steps.sh
 
-# The flow ends at global placement, so a whole sign-off can't run yet and
-# this target fails after building what exists.
-signoff: part-place top-place
-	@echo "signoff: clock trees, routing, GDS and the hand-off views are not written yet; see signoff/pending"
-	@exit 1
+# Every level to GDS, the whole sign-off of each, then the project's own
+# checks on the final netlists. Each step runs even when an earlier one
+# fails, and the target fails if any did.
+SIGNOFF_STEPS := \
+  "signoff run signoff/txg_part.toml -j $(JOBS) --out $(SIGNOFF_OUT)/txg_part" \
+  "signoff run signoff/txg_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/txg_top" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) clock-report" \
+  "$(MAKE) scan-shift-part" \
+  "$(MAKE) scan-shift-top"
+
+signoff: part-final part-views top-final top-gds
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $$step || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed

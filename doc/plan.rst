@@ -252,7 +252,16 @@ The partition was planned at 54% utilization with the macros counted. The eight 
 
    A = (11,236 um\ :sup:`2` + N x a) / 0.54
 
-where ``N`` is the cell count and ``a`` the average cell area, both from synthesis. The first RTL (run 1) gave 53,824 cells with 12,272 flops. The second write path and 40 tags bring the partition to 39,207 cells with 9,203 flops. The outline is 138.24 by 272.16 um, on which the placed partition is at 55.3% with the macros counted.
+where ``N`` is the cell count and ``a`` the average cell area, both from synthesis. The first RTL (run 1) gave 53,824 cells with 12,272 flops. The second write path and 40 tags brought the partition to 39,207 cells with 9,203 flops.
+
+At RTL freeze, synthesis gives 39,918 cells and 16,830.8 um\ :sup:`2` with the SRAMs, so the cells take 5,595.0 um\ :sup:`2`. The scan swap replaces each of the 9,203 flops by a scan flop 0.073 um\ :sup:`2` larger, 671.8 um\ :sup:`2` in all. The core then needs
+
+   A = (11,235.8 + 5,595.0 + 671.8) um\ :sup:`2` / 0.54 = 32,412 um\ :sup:`2`
+
+which at 2:1, with the long edge against the spine, is 127.3 by 254.6 um. On the 1.728 by 2.16 um grid (sites, rows and the M1 to M7 pitches in both orientations) the core is 127.872 by 254.88 um (32,592 um\ :sup:`2`, 53.7% before the tree and repair buffers), and with margins of 1.728 um east and west and 2.16 um north and south for the pins and end caps the die is **131.328 by 259.2 um**.
+
+Floorplan
+---------
 
 Floorplan
 ---------
@@ -260,7 +269,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The master is drawn with the spine on its west edge. The eight SRAMs stand upright in two rows of four, one row along the north end of the core and one along the south end, with their pins facing west. Banks 0 to 3 are the columns from west to east, with the low 128 bits in the north row and the high 128 bits in the south. The band between the rows holds the two stores and the bank grants on the west, the tag table, credits and splitter in the middle, and the read select, capture register, aligner and stream output register on the east.
+The master is drawn with the spine on its west edge. The eight SRAMs stand upright in two rows of four, one row along the north end of the core and one along the south end, with their pins facing west. Banks 0 to 3 are the columns from west to east, with the low 128 bits in the north row and the high 128 bits in the south. Banks 1 to 3 have a channel of 10.8 um on their pin side for their own registers. Bank 0's channel takes the rest of the width, 26.4 um, since it also carries every spine pin that faces an SRAM row north or south to the middle band: over the rows' outer ends the SRAM owns M2 to M4 and the top owns M6, so no partition signal crosses an SRAM there. With channels of equal width (14.7 um) the first global route overflowed in 407 gcells, almost all in the bands over bank 0; with these it had none (run 7). The band between the rows holds the two stores and the bank grants on the west, the tag table, credits and splitter in the middle, and the read select, capture register, aligner and stream output register on the east.
 
 A third of the partition's M6 belongs to the top, in two bands of a sixth of the height (45.36 um) at the north and south ends, where the top runs the host and device buses from their edge pins to the spine. The bands lie over the SRAM rows. The partition routes its signals on M2 to M6 and keeps them out of M6 in the bands, while its M6 power straps and supply pins continue through the bands and count in the reserved third. Without them, the SRAMs under the bands would draw their current over more than 40 um of M5.
 

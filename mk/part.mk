@@ -13,9 +13,10 @@ OPENROAD ?= openroad
 export QT_QPA_PLATFORM := offscreen
 
 # One OpenROAD session: script, log and environment. It prints its run time,
-# and the log's end when it fails.
+# and the log's end when it fails. The log takes the session's own output,
+# which -log would leave unflushed when a script stops on an error.
 part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
-  $(3) $(OPENROAD) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+  $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
 .PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-final part-views
@@ -55,7 +56,7 @@ $(eval $(call part_stage,scan_swap,scan_swap,$(PART_BUILD)/pdn.odb,$(FLOW_COMMON
 $(eval $(call part_stage,place,global_place,$(PART_BUILD)/scan_swap.odb,$(PART_PLACE_SOURCES)))
 $(eval $(call part_stage,scan_stitch,stitch,$(PART_BUILD)/global_place.odb,$(PART_SETTINGS) $(FLOW_COMMON)))
 $(eval $(call part_stage,resize,place,$(PART_BUILD)/stitch.odb,$(PART_PLACE_SOURCES)))
-$(eval $(call part_stage,cts,cts,$(PART_BUILD)/place.odb,$(PART_PLACE_SOURCES)))
+$(eval $(call part_stage,cts,cts,$(PART_BUILD)/place.odb,flow/part/clock_arrivals.tcl $(PART_PLACE_SOURCES)))
 $(eval $(call part_stage,global_route,global_route,$(PART_BUILD)/cts.odb,$(PART_PLACE_SOURCES)))
 $(eval $(call part_stage,detail_route,detail_route,$(PART_BUILD)/global_route.odb,flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
 
@@ -85,13 +86,22 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	  echo "check passed a rotated SRAM"; exit 1; fi
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
+# Timing ECO on the routed database, with its parasitics from a session of
+# their own
+$(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
+$(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
+$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) flow/common/platform.tcl))
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
+	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco.log)
+
 # Filler, final database, netlist and parasitics
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON)))
-$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/final.sum
+$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/eco.odb $(PART_SUMS)/final.sum
 	$(call part_openroad,flow/part/final.tcl,$(PART_BUILD)/final.log)
 
 # Timing views, one corner a session, and the abstract with the slow one
-PART_VIEW_SOURCES := flow/part/views.tcl $(PART_FUNC_SDC) flow/common/platform.tcl
+PART_VIEW_SOURCES := flow/part/views.tcl flow/part/abstract.tcl $(PART_FUNC_SDC) flow/common/platform.tcl
 $(eval $(call content_sum,$(PART_SUMS)/views.sum,$(PART_VIEW_SOURCES)))
 $(PART_BUILD)/views/txg_part_%.lib: $(PART_BUILD)/final/txg_part.odb $(PART_SUMS)/views.sum
 	$(call part_openroad,flow/part/views.tcl,$(PART_BUILD)/views/$*.log,VIEW_CORNER=$*)

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
 
-# Each SRAM takes the ungated leaf net whose buffer drives flops nearest its
+# Each SRAM takes the ungated register leaf net whose buffer drives flops nearest its
 # clock pin. A leaf behind a clock gate would stop the SRAM's clock.
 proc ungated {net} {
   while {1} {
@@ -40,7 +40,7 @@ proc ungated {net} {
       return 1
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -49,7 +49,7 @@ proc ungated {net} {
 proc leaf_nets {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+    if {[$net getSigType] ne "CLOCK" || ![string match *_regs [$net getName]] || ![ungated $net]} {
       continue
     }
     set flops 0
@@ -64,6 +64,11 @@ proc leaf_nets {} {
   }
   return $leaves
 }
+# An SRAM far from its leaf's buffer gets a buffer of its own beside its
+# clock pin, a sibling of that leaf buffer, rather than a long leaf wire.
+set sram_buffer_distance 30.0
+set sram_clock_buffer BUFx8_ASAP7_75t_$primary_suffix
+set sram_buffers 0
 set leaves [leaf_nets]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
@@ -80,9 +85,86 @@ foreach pin $sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName] clock on [$best getName], driver [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  set distance [ord::dbu_to_microns $best_distance]
+  set sram [[$pin getInst] getName]
+  if {$distance > $sram_buffer_distance} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_[incr sram_buffers]]
+    $buffer setLocation [expr {$x - [ord::microns_to_dbu 3]}] $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block [$buffer getName]_clock]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    puts "$sram clock beside [$best getName] through [$buffer getName], leaf driver [format %.1f $distance] um away"
+  } else {
+    $pin connect $best
+    puts "$sram clock on [$best getName], driver [format %.1f $distance] um away"
+  }
 }
+
+# The tree builder clocks the gates well ahead of the ungated registers and
+# balances the gated ones only roughly. Each gate gets a chain of buffers ahead
+# of its clock pin that brings the mean arrival of its registers to that of the
+# ungated ones, which also gives its enable the same time back.
+set gate_delay_buffer BUFx4_ASAP7_75t_$primary_suffix
+set gate_stage_delay 30.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file dirname [info script]]/clock_arrivals.tcl
+set arrivals [clock_pin_arrivals]
+set ungated_sum 0.0
+set ungated_count 0
+foreach {iterm arrival} $arrivals {
+  if {![behind_gate_iterm $iterm]} {
+    set ungated_sum [expr {$ungated_sum + $arrival}]
+    incr ungated_count
+  }
+}
+set target [expr {$ungated_sum / $ungated_count}]
+puts "ungated registers: $ungated_count, mean clock arrival [format %.1f $target] ps"
+
+set gates 0
+set stages 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum 0.0
+  set count 0
+  foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $arrivals $sink]} {
+      set sum [expr {$sum + [dict get $arrivals $sink]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set chain [expr {max(0, round(($target - $sum / $count) / $gate_stage_delay))}]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  for {set stage 0} {$stage < $chain} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] gate_delay_${gates}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block [$buffer getName]_clock]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    set net $buffer_net
+  }
+  if {$chain > 0} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  incr gates
+  incr stages $chain
+}
+puts "$gates clock gates, $stages delay buffers ahead of them"
+global_connect
+detailed_placement
 
 # Port budgets now follow the tree's mean arrival. Scan enable is freed so
 # that the shift paths get hold repair too.
@@ -93,6 +175,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew > build/part/reports/cts_skew.txt
 report_clock_latency -include_internal_latency > build/part/reports/cts_latency.txt
+report_clock_arrivals build/part/reports/cts_arrivals.txt
 
 # Hold inside the partition reads a few ps worse in flat timing than alone,
 # and the SRAM's inputs need about 50 ps of hold.

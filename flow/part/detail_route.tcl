@@ -5,8 +5,7 @@ set_thread_count 8
 read_db build/part/global_route.odb
 source [file dirname [info script]]/layers.tcl
 
-detailed_route -output_drc build/part/reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc build/part/reports/route_drc.rpt -verbose 1
 check_antennas -report_file build/part/reports/antenna.txt
 
 write_db build/part/detail_route.odb

@@ -1,11 +1,14 @@
 # txg_part filler, supply connections and the final database, netlist and parasitics
 source [file dirname [info script]]/../common/open.tcl
-read_db build/part/detail_route.odb
+read_db build/part/eco.odb
 file mkdir build/part/final
 
+# Each threshold flavor fills next to its own cells.
 set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${cell}_ASAP7_75t_$primary_suffix
+foreach flavor {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

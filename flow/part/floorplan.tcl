@@ -38,8 +38,13 @@ if {[llength $srams] != 8} {
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set column_pitch [expr {($core_right - $core_x - $east_gap) / 4}]
-set channel [expr {$column_pitch - $sram_width}]
+# Banks 1 to 3 get channels of $bank_channel for their own registers. Bank 0
+# takes what is left, since its channel also carries every spine pin that
+# faces an SRAM row north or south to the middle band: M2 to M4 are the SRAM's
+# own and M6 is the top's over the rows' outer ends, so nothing crosses the
+# SRAM westwards there.
+set column_pitch [expr {$sram_width + $bank_channel}]
+set channel [expr {$core_right - $core_x - $east_gap - 3 * $column_pitch - $sram_width}]
 foreach inst $srams {
   if {![regexp {u_bank([0-3])_(low|high)} [$inst getName] -> bank half]} {
     error "cannot tell the bank of [$inst getName]"
@@ -52,7 +57,7 @@ foreach inst $srams {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
-puts "SRAM column pitch [format %.2f $column_pitch] um, channel [format %.2f $channel] um"
+puts "SRAM column pitch [format %.2f $column_pitch] um, west channel [format %.2f $channel] um"
 
 # Rows are cut 2 um around each SRAM, so its halo takes no cells. End caps
 # close every row segment, which puts a tap at both ends of the short rows

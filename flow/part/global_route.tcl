@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/layers.tcl
 set_global_routing_layer_adjustment M2-M6 0.25
 
-global_route -congestion_iterations 50 -congestion_report_file build/part/reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file build/part/reports/congestion.rpt -allow_congestion -verbose
 
 # Repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing

@@ -15,6 +15,7 @@ set target_utilization 0.54
 # SRAMs
 set sram_halo 2.0
 set east_gap 2.16
+set bank_channel 10.8
 
 # The top's host and device buses own M6 in a band of a sixth of the height at
 # each end. Partition signals stay out of M6 there, and pins in the bands are

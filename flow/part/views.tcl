@@ -23,5 +23,6 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name txg_part_$corner $output/txg_part_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $output/txg_part.lef
+  source [file dirname [info script]]/abstract.tcl
+  write_partition_abstract $output/txg_part.lef
 }
