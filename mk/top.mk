@@ -1,4 +1,4 @@
-# txg_top through global placement, with the four partitions as hardened blocks
+# txg_top from synthesis to GDS, with the four partitions as hardened blocks
 
 TOP_BUILD := build/top
 TOP_RTL := rtl/txg_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) rtl/top/txg_top.sv
@@ -7,39 +7,87 @@ TOP_PERIOD := 941
 TOP_COMMON := flow/common/platform.tcl flow/common/open.tcl
 TOP_TIME = /usr/bin/time -f '%e s, %M kB' -o $(1)/runtime.txt
 
-# Partition views: the partition flow's own once it has written them, else the
-# provisional ones that we build from its floorplan or its planned outline
+# Partition views: the partition flow's own once it has written all three,
+# else the provisional LEF and Liberty that we build from its floorplan or its
+# planned outline (build/top/partition/txg_part.lef, .lib and _ff.lib). The top reads
+# copies, which change only when a view's content does. Make never builds the
+# partition from here, and the partition flow can rewrite its floorplan
+# without rebuilding the top for nothing.
+PART_VIEWS := build/part/views
 TOP_PART_FLOORPLAN := $(firstword $(wildcard build/part/pdn.odb build/part/floorplan.odb) build/part/floorplan.odb)
-TOP_PART_LEF := $(firstword $(wildcard build/part/views/txg_part.lef) $(TOP_BUILD)/partition/txg_part.lef)
-TOP_PART_LIB := $(firstword $(wildcard build/part/views/txg_part_ss.lib) $(TOP_BUILD)/partition/txg_part.lib)
+TOP_VIEWS := $(TOP_BUILD)/partition/views
+TOP_PART_LEF := $(TOP_VIEWS)/txg_part.lef
+TOP_PART_LIB := $(TOP_VIEWS)/txg_part_ss.lib
+TOP_PART_LIB_FAST := $(TOP_VIEWS)/txg_part_ff.lib
+TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_PART_LIB_FAST)
+TOP_PART_GDS := $(TOP_VIEWS)/txg_part.gds
 
-.PHONY: top-abstract top-synth top-floorplan top-place
+# One OpenROAD session of a stage: its script, log and run time in the stage's folder
+TOP_ENV := FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
+  PART_LIB=$(TOP_PART_LIB) PART_LIB_FAST=$(TOP_PART_LIB_FAST)
+top_stage = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(call TOP_TIME,$(TOP_BUILD)/$(1)) \
+  openroad -no_init -no_splash -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+  || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
-top-abstract: $(TOP_PART_LEF) $(TOP_PART_LIB)
+.PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
+  top-cts top-global-route top-detail-route top-final top-gds top
+
+top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
 top-floorplan: $(TOP_BUILD)/floorplan/txg_top.odb
+top-scan-swap: $(TOP_BUILD)/scan_swap/txg_top.odb
+top-global-place: $(TOP_BUILD)/global_place/txg_top.odb
+top-scan-stitch: $(TOP_BUILD)/scan_stitch/txg_top.odb
 top-place: $(TOP_BUILD)/place/txg_top.odb $(TOP_BUILD)/place/txg_top.png
+top-cts: $(TOP_BUILD)/cts/txg_top.odb
+top-global-route: $(TOP_BUILD)/global_route/txg_top.odb
+top-detail-route: $(TOP_BUILD)/detail_route/txg_top.odb
+top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
+top-gds: $(TOP_BUILD)/final/txg_top.gds
+top: top-final top-gds
 
-# The partition flow rewrites its floorplan often. A view is replaced only when
-# its content changes, so that the top is not rebuilt for nothing.
-$(TOP_BUILD)/partition/txg_part.lef $(TOP_BUILD)/partition/txg_part.lib: $(TOP_BUILD)/partition/abstract.stamp ;
+$(TOP_PART_VIEWS): $(TOP_VIEWS)/views.stamp ;
 
-$(TOP_BUILD)/partition/abstract.stamp: flow/top/partition_abstract.tcl flow/part/settings.tcl flow/part/pins.tcl \
-    $(wildcard $(TOP_PART_FLOORPLAN)) flow/common/platform.tcl
-	mkdir -p $(TOP_BUILD)/partition/new
-	FLOW_DIR=flow ABSTRACT_OUTPUT=$(TOP_BUILD)/partition/new PART_FLOORPLAN=$(TOP_PART_FLOORPLAN) \
-	  $(call TOP_TIME,$(TOP_BUILD)/partition) \
-	  openroad -no_init -no_splash -exit flow/top/partition_abstract.tcl > $(TOP_BUILD)/partition/abstract.log 2>&1 \
-	  || (tail -n 30 $(TOP_BUILD)/partition/abstract.log; exit 1)
-	for view in txg_part.lef txg_part.lib; do \
-	  cmp -s $(TOP_BUILD)/partition/new/$$view $(TOP_BUILD)/partition/$$view \
-	    || cp $(TOP_BUILD)/partition/new/$$view $(TOP_BUILD)/partition/$$view; \
+# Runs every time: the copies change only when a view's content does.
+$(TOP_VIEWS)/views.stamp: always
+	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/partition/new
+	rm -f $(TOP_BUILD)/partition/new/*
+	if [ -f $(PART_VIEWS)/txg_part.lef -a -f $(PART_VIEWS)/txg_part_ss.lib -a -f $(PART_VIEWS)/txg_part_ff.lib ]; then \
+	  cp $(PART_VIEWS)/txg_part.lef $(PART_VIEWS)/txg_part_ss.lib $(PART_VIEWS)/txg_part_ff.lib $(TOP_BUILD)/partition/new; \
+	else \
+	  FLOW_DIR=flow ABSTRACT_OUTPUT=$(TOP_BUILD)/partition/new PART_FLOORPLAN=$(TOP_PART_FLOORPLAN) \
+	    $(call TOP_TIME,$(TOP_BUILD)/partition) \
+	    openroad -no_init -no_splash -exit flow/top/partition_abstract.tcl > $(TOP_BUILD)/partition/abstract.log 2>&1 \
+	    || { tail -n 30 $(TOP_BUILD)/partition/abstract.log; exit 1; }; \
+	  for view in txg_part.lef txg_part.lib txg_part_ff.lib; do \
+	    cmp -s $(TOP_BUILD)/partition/new/$$view $(TOP_BUILD)/partition/$$view \
+	      || cp $(TOP_BUILD)/partition/new/$$view $(TOP_BUILD)/partition/$$view; \
+	  done; \
+	  cp $(TOP_BUILD)/partition/new/txg_part.lib $(TOP_BUILD)/partition/new/txg_part_ss.lib; \
+	fi
+	for view in txg_part.lef txg_part_ss.lib txg_part_ff.lib; do \
+	  cmp -s $(TOP_BUILD)/partition/new/$$view $(TOP_VIEWS)/$$view \
+	    || cp $(TOP_BUILD)/partition/new/$$view $(TOP_VIEWS)/$$view; \
 	done
 	touch $@
 
+$(TOP_PART_GDS): always
+	@test -f build/part/final/txg_part.gds || { echo "build/part/final/txg_part.gds: the partition has no GDS yet"; exit 1; }
+	mkdir -p $(TOP_VIEWS)
+	cmp -s build/part/final/txg_part.gds $@ || cp build/part/final/txg_part.gds $@
+
+# Stages rerun when their sources change in content (mk/sums.mk). A sum that
+# covers a partition view is taken once the view is in place.
+TOP_SUMS := $(TOP_BUILD)/sums
+define top_sum
+$$(eval $$(call content_sum,$(TOP_SUMS)/$(1).sum,$(2)))
+$(TOP_SUMS)/$(1).sum: $(filter $(TOP_PART_VIEWS) $(TOP_PART_GDS),$(2))
+endef
+
 # The partition's Liberty view declares txg_part, so each instance stays a black box.
-$(TOP_BUILD)/synth/txg_top.v: $(TOP_RTL) $(TOP_PART_LIB) flow/common/synth.tcl \
-    flow/common/abc.script flow/common/platform.tcl
+$(eval $(call top_sum,synth,$(TOP_RTL) $(TOP_PART_LIB) flow/common/synth.tcl flow/common/abc.script \
+  flow/common/platform.tcl))
+$(TOP_BUILD)/synth/txg_top.v: $(TOP_SUMS)/synth.sum
 	mkdir -p $(TOP_BUILD)/synth
 	SYNTH_TOP=txg_top SYNTH_OUTPUT=$(TOP_BUILD)/synth SYNTH_BLOCK_LIBS=$(TOP_PART_LIB) \
 	  SYNTH_PERIOD=$(TOP_PERIOD) SYNTH_FILES="$(TOP_RTL)" \
@@ -48,25 +96,49 @@ $(TOP_BUILD)/synth/txg_top.v: $(TOP_RTL) $(TOP_PART_LIB) flow/common/synth.tcl \
 	  || (tail -n 30 $(TOP_BUILD)/synth/synth.log; exit 1)
 	mv $(TOP_BUILD)/synth/synth.v $@
 
-$(TOP_BUILD)/floorplan/txg_top.odb: $(TOP_BUILD)/synth/txg_top.v $(TOP_PART_LEF) $(TOP_PART_LIB) \
-    flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/regions.tcl \
-    $(TOP_COMMON)
-	mkdir -p $(TOP_BUILD)/floorplan
-	FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
-	  $(call TOP_TIME,$(TOP_BUILD)/floorplan) \
-	  openroad -no_init -no_splash -exit flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan/floorplan.log 2>&1 \
-	  || (tail -n 30 $(TOP_BUILD)/floorplan/floorplan.log; exit 1)
+# One OpenROAD stage: its name, the file it starts from, and its sources
+# besides its own script, the views and the platform
+TOP_STAGE_COMMON := $(TOP_PART_VIEWS) $(TOP_COMMON)
+define top_openroad_stage
+$$(eval $$(call top_sum,$(1),flow/top/$(1).tcl $(3) $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/$(1)/txg_top.odb: $(2) $(TOP_SUMS)/$(1).sum
+	$$(call top_stage,$(1))
+endef
 
-$(TOP_BUILD)/place/txg_top.odb: $(TOP_BUILD)/floorplan/txg_top.odb $(TOP_SDC) $(TOP_PART_LIB) \
-    flow/top/place.tcl flow/top/pins.tcl $(TOP_COMMON)
-	mkdir -p $(TOP_BUILD)/place
-	FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) PART_LIB=$(TOP_PART_LIB) TOP_SDC=$(TOP_SDC) \
-	  $(call TOP_TIME,$(TOP_BUILD)/place) \
-	  openroad -no_init -no_splash -exit flow/top/place.tcl > $(TOP_BUILD)/place/place.log 2>&1 \
-	  || (tail -n 30 $(TOP_BUILD)/place/place.log; exit 1)
+TOP_REPORT := flow/top/stage_report.tcl
+$(eval $(call top_openroad_stage,floorplan,$(TOP_BUILD)/synth/txg_top.v,flow/top/pdn.tcl flow/top/pins.tcl \
+  flow/top/regions.tcl))
+$(eval $(call top_openroad_stage,scan_swap,$(TOP_BUILD)/floorplan/txg_top.odb,))
+$(eval $(call top_openroad_stage,global_place,$(TOP_BUILD)/scan_swap/txg_top.odb,flow/top/pins.tcl \
+  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
+$(eval $(call top_openroad_stage,scan_stitch,$(TOP_BUILD)/global_place/txg_top.odb,))
+$(eval $(call top_openroad_stage,place,$(TOP_BUILD)/scan_stitch/txg_top.odb,flow/top/fences.tcl \
+  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
+$(eval $(call top_openroad_stage,cts,$(TOP_BUILD)/place/txg_top.odb,flow/top/corners.tcl flow/top/fences.tcl \
+  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
+$(eval $(call top_openroad_stage,global_route,$(TOP_BUILD)/cts/txg_top.odb,flow/top/corners.tcl \
+  flow/top/fences.tcl flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
+$(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.odb,flow/top/corners.tcl))
+$(eval $(call top_openroad_stage,final,$(TOP_BUILD)/detail_route/txg_top.odb,flow/top/corners.tcl \
+  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
 
-$(TOP_BUILD)/place/txg_top.png: $(TOP_BUILD)/place/txg_top.odb flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) \
-	  openroad -no_init -no_splash -gui -exit flow/top/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
-	  || (tail -n 30 $(TOP_BUILD)/place/image.log; exit 1)
+# Pictures of the placed and the final top
+$(eval $(call content_sum,$(TOP_SUMS)/image.sum,flow/top/image.tcl))
+$(TOP_BUILD)/%/txg_top.png: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/image.sum
+	QT_QPA_PLATFORM=offscreen TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=$* \
+	  openroad -no_init -no_splash -gui -exit flow/top/image.tcl > $(TOP_BUILD)/$*/image.log 2>&1 \
+	  || (tail -n 30 $(TOP_BUILD)/$*/image.log; exit 1)
 	test -s $@
+
+# The partition's GDS goes in whole; the SRAMs inside it have no layout in
+# the platform and stay black boxes.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(eval $(call top_sum,gds,flow/common/gds.py $(TOP_PART_GDS) $(TOP_PART_LEF)))
+$(TOP_BUILD)/final/txg_top.gds: $(TOP_BUILD)/final/txg_top.odb $(TOP_SUMS)/gds.sum
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP_BUILD)/final/txg_top.def --top txg_top \
+	  --tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	    --gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --black-box fakeram_256x128 \
+	  --lef $(TOP_PART_LEF) --gds $(TOP_PART_GDS) --out $@ > $(TOP_BUILD)/final/gds.log 2>&1 \
+	  || (grep -v "^Warning" $(TOP_BUILD)/final/gds.log | tail -n 20; exit 1)

@@ -15,7 +15,8 @@ read_verilog $build_dir/synth/txg_top.v
 link_design txg_top
 
 # Outline from the partition's size: two partitions and the spine across, two
-# partitions and a channel down, and a margin for the pins all round. Every
+# partitions and a channel down, a column of rows outside each partition
+# for the stream ports' buffers, and a margin for the pins all round. Every
 # edge sits on a grid of 1.728 um in x and 2.16 um in y (sites, rows and the
 # M4 to M7 tracks all repeat on it), so a partition keeps its tracks and sites
 # in either orientation.
@@ -29,8 +30,9 @@ set spine_width [expr {23 * $x_grid}]
 set channel [expr {5 * $y_grid}]
 set margin_x [expr {3 * $x_grid}]
 set margin_y [expr {2 * $y_grid}]
+set edge_rows [expr {3 * $x_grid}]
 
-set core_width [expr {2 * $part_width + $spine_width}]
+set core_width [expr {2 * $part_width + $spine_width + 2 * $edge_rows}]
 set core_height [expr {2 * $part_height + $channel}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -42,8 +44,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Partitions in mirrored pairs, each master's west edge towards the spine.
 # A partition is known by the stream that it drives (txN for port N).
 # place_macro puts each one on the manufacturing grid and its pins on track.
-set west_x $margin_x
-set east_x [expr {$margin_x + $part_width + $spine_width}]
+set west_x [expr {$margin_x + $edge_rows}]
+set east_x [expr {$west_x + $part_width + $spine_width}]
 set south_y $margin_y
 set north_y [expr {$margin_y + $part_height + $channel}]
 set partition_places [dict create \

@@ -109,27 +109,22 @@ if {$power_net eq "NULL" || [llength [$power_net getSWires]] == 0} {
   pdngen -skip_trim
 }
 
-# Every layer that the partition routes on is blocked, but for M6 in the bands
-# of a sixth of the height at each end, which the partition leaves to the
-# top's host and device buses. Only its supply pins stand there.
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set band [expr {[$die dy] / 6}]
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-}
-odb::dbObstruction_create $block [$tech findLayer M6] \
-  [$die xMin] [expr {[$die yMin] + $band}] [$die xMax] [expr {[$die yMax] - $band}]
-write_abstract_lef $output_dir/txg_part.lef
+source [file dirname [info script]]/../part/abstract.tcl
+write_partition_abstract $output_dir/txg_part.lef
 
-# Interface timing view at SS. Every partition port is registered next to its
-# pin, so each input is a flop setup behind a short wire and each output a
-# flop with a port buffer, at an ideal clock (no insertion inside the block).
-set input_setup 0.050
-set input_hold 0.010
+# Interface timing views at SS and FF. Every partition port is registered
+# next to its pin, so each input is a flop setup behind a short wire and each
+# output a flop with a port buffer. The partition's own clock tree is taken
+# as 250 ps at SS from its pin to its flops: the arcs carry it, as a view
+# written from the routed partition does, and the clock pin states it as the
+# insertion delay that the top's tree builder balances against. The FF view
+# scales every time by 0.62, the ratio of the top's own clock tree between
+# the two corners (377 ps against 606 at the spine's registers).
+set views {
+  txg_part.lib    SS 1.00 0.63 100
+  txg_part_ff.lib FF 0.62 0.77 0
+}
 set input_capacitance 0.0008
-set output_delay {0.115 0.200}
-set output_transition {0.015 0.150}
 set output_loads {0.001 0.050}
 
 set ports [dict create]
@@ -149,86 +144,105 @@ foreach bterm [$block getBTerms] {
 set area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * \
   [ord::dbu_to_microns [[$block getDieArea] dy]]}]
 
-set lib [open $output_dir/txg_part.lib w]
-puts $lib "library (txg_part) {
-  comment : \"provisional interface model, SS\";
-  delay_model : table_lookup;
-  time_unit : \"1ns\";
-  voltage_unit : \"1V\";
-  current_unit : \"1mA\";
-  leakage_power_unit : \"1uW\";
-  capacitive_load_unit (1,pf);
-  pulling_resistance_unit : \"1kohm\";
-  nom_process : 1;
-  nom_temperature : 100;
-  nom_voltage : 0.63;
-  input_threshold_pct_rise : 50;
-  input_threshold_pct_fall : 50;
-  output_threshold_pct_rise : 50;
-  output_threshold_pct_fall : 50;
-  slew_lower_threshold_pct_rise : 10;
-  slew_lower_threshold_pct_fall : 10;
-  slew_upper_threshold_pct_rise : 90;
-  slew_upper_threshold_pct_fall : 90;
-  lu_table_template (load_table) {
-    variable_1 : total_output_net_capacitance;
-    index_1 (\"[join $output_loads {, }]\");
-  }"
-dict for {name bits} $ports {
-  if {[llength $bits] > 1 || [lindex $bits 0 1] ne ""} {
-    set indices [lmap bit $bits {lindex $bit 1}]
-    set msb [tcl::mathfunc::max {*}$indices]
-    set lsb [tcl::mathfunc::min {*}$indices]
-    puts $lib "  type (${name}_bus) \{
-    base_type : array;
-    data_type : bit;
-    bit_width : [expr {$msb - $lsb + 1}];
-    bit_from : $msb;
-    bit_to : $lsb;
-    downto : true;
-  \}"
+foreach {file corner scale voltage temperature} $views {
+  set clock_latency [expr {0.250 * $scale}]
+  set input_setup [expr {(0.050 - 0.250) * $scale}]
+  set input_hold [expr {(0.010 + 0.250) * $scale}]
+  set output_delay [lmap delay {0.365 0.450} {expr {$delay * $scale}}]
+  set output_transition [lmap transition {0.015 0.150} {expr {$transition * $scale}}]
+
+  set lib [open $output_dir/$file w]
+  puts $lib "library (txg_part_[string tolower $corner]) {
+    comment : \"provisional interface model, $corner\";
+    delay_model : table_lookup;
+    time_unit : \"1ns\";
+    voltage_unit : \"1V\";
+    current_unit : \"1mA\";
+    leakage_power_unit : \"1uW\";
+    capacitive_load_unit (1,pf);
+    pulling_resistance_unit : \"1kohm\";
+    nom_process : 1;
+    nom_temperature : $temperature;
+    nom_voltage : $voltage;
+    input_threshold_pct_rise : 50;
+    input_threshold_pct_fall : 50;
+    output_threshold_pct_rise : 50;
+    output_threshold_pct_fall : 50;
+    slew_lower_threshold_pct_rise : 10;
+    slew_lower_threshold_pct_fall : 10;
+    slew_upper_threshold_pct_rise : 90;
+    slew_upper_threshold_pct_fall : 90;
+    lu_table_template (load_table) {
+      variable_1 : total_output_net_capacitance;
+      index_1 (\"[join $output_loads {, }]\");
+    }"
+  dict for {name bits} $ports {
+    if {[llength $bits] > 1 || [lindex $bits 0 1] ne ""} {
+      set indices [lmap bit $bits {lindex $bit 1}]
+      set msb [tcl::mathfunc::max {*}$indices]
+      set lsb [tcl::mathfunc::min {*}$indices]
+      puts $lib "  type (${name}_bus) \{
+      base_type : array;
+      data_type : bit;
+      bit_width : [expr {$msb - $lsb + 1}];
+      bit_from : $msb;
+      bit_to : $lsb;
+      downto : true;
+    \}"
+    }
   }
+  puts $lib "  cell (txg_part) {
+      area : [format %.3f $area];
+      dont_use : true;
+      dont_touch : true;"
+  dict for {name bits} $ports {
+    set direction [lindex $bits 0 0]
+    if {[llength $bits] > 1 || [lindex $bits 0 1] ne ""} {
+      puts $lib "    bus ($name) \{\n      bus_type : ${name}_bus;"
+    } else {
+      puts $lib "    pin ($name) \{"
+    }
+    puts $lib "      direction : $direction;"
+    if {$name eq "core_clk"} {
+      puts $lib "      clock : true;
+        capacitance : 0.002;
+        timing () {
+          timing_type : max_clock_tree_path;
+          cell_rise (scalar) { values (\"$clock_latency\"); }
+          cell_fall (scalar) { values (\"$clock_latency\"); }
+        }
+        timing () {
+          timing_type : min_clock_tree_path;
+          cell_rise (scalar) { values (\"$clock_latency\"); }
+          cell_fall (scalar) { values (\"$clock_latency\"); }
+        }"
+    } elseif {$direction eq "input"} {
+      puts $lib "      capacitance : $input_capacitance;
+        timing () {
+          related_pin : \"core_clk\";
+          timing_type : setup_rising;
+          rise_constraint (scalar) { values (\"$input_setup\"); }
+          fall_constraint (scalar) { values (\"$input_setup\"); }
+        }
+        timing () {
+          related_pin : \"core_clk\";
+          timing_type : hold_rising;
+          rise_constraint (scalar) { values (\"$input_hold\"); }
+          fall_constraint (scalar) { values (\"$input_hold\"); }
+        }"
+    } else {
+      puts $lib "      max_capacitance : [lindex $output_loads end];
+        timing () {
+          related_pin : \"core_clk\";
+          timing_type : rising_edge;
+          cell_rise (load_table) { values (\"[join $output_delay {, }]\"); }
+          cell_fall (load_table) { values (\"[join $output_delay {, }]\"); }
+          rise_transition (load_table) { values (\"[join $output_transition {, }]\"); }
+          fall_transition (load_table) { values (\"[join $output_transition {, }]\"); }
+        }"
+    }
+    puts $lib "    \}"
+  }
+  puts $lib "  }\n}"
+  close $lib
 }
-puts $lib "  cell (txg_part) {
-    area : [format %.3f $area];
-    dont_use : true;
-    dont_touch : true;"
-dict for {name bits} $ports {
-  set direction [lindex $bits 0 0]
-  if {[llength $bits] > 1 || [lindex $bits 0 1] ne ""} {
-    puts $lib "    bus ($name) \{\n      bus_type : ${name}_bus;"
-  } else {
-    puts $lib "    pin ($name) \{"
-  }
-  puts $lib "      direction : $direction;"
-  if {$name eq "core_clk"} {
-    puts $lib "      clock : true;\n      capacitance : 0.002;"
-  } elseif {$direction eq "input"} {
-    puts $lib "      capacitance : $input_capacitance;
-      timing () {
-        related_pin : \"core_clk\";
-        timing_type : setup_rising;
-        rise_constraint (scalar) { values (\"$input_setup\"); }
-        fall_constraint (scalar) { values (\"$input_setup\"); }
-      }
-      timing () {
-        related_pin : \"core_clk\";
-        timing_type : hold_rising;
-        rise_constraint (scalar) { values (\"$input_hold\"); }
-        fall_constraint (scalar) { values (\"$input_hold\"); }
-      }"
-  } else {
-    puts $lib "      max_capacitance : [lindex $output_loads end];
-      timing () {
-        related_pin : \"core_clk\";
-        timing_type : rising_edge;
-        cell_rise (load_table) { values (\"[join $output_delay {, }]\"); }
-        cell_fall (load_table) { values (\"[join $output_delay {, }]\"); }
-        rise_transition (load_table) { values (\"[join $output_transition {, }]\"); }
-        fall_transition (load_table) { values (\"[join $output_transition {, }]\"); }
-      }"
-  }
-  puts $lib "    \}"
-}
-puts $lib "  }\n}"
-close $lib

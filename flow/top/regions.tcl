@@ -114,6 +114,11 @@ set unit_area [dict create host 0.0 device 0.0 control 0.0]
 set unit_cells [dict create host 0 device 0 control 0]
 dict for {inst unit} $members {
   set master [$inst getMaster]
+
+  # Flops count at the size of the scan flops that replace them
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  }
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + \
     [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   dict incr unit_cells $unit
@@ -143,9 +148,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # the buffers and upsizing of repair and for gates that the walk left free.
 set fence_utilization 0.5
 proc fence_height {unit} {
-  set width [expr {$::spine_right - $::spine_left}]
-  set area [ord::microns_to_dbu [ord::microns_to_dbu [dict get $::unit_area $unit]]]
-  set height [expr {double($area) / $::fence_utilization / $width}]
+  set width [ord::dbu_to_microns [expr {$::spine_right - $::spine_left}]]
+  set height [ord::microns_to_dbu [expr {[dict get $::unit_area $unit] / $::fence_utilization / $width}]]
   return [expr {int(ceil($height / $::row_height)) * $::row_height}]
 }
 

@@ -1,0 +1,53 @@
+# txg_top filler, the final database, DEF and netlist, and timing on extracted parasitics
+source $::env(FLOW_DIR)/top/corners.tcl
+
+set build_dir $::env(TOP_BUILD)
+set output_dir $build_dir/final
+file mkdir $output_dir
+
+read_db $build_dir/detail_route/txg_top.odb
+source $::env(FLOW_DIR)/top/stage_report.tcl
+source $::env(FLOW_DIR)/top/partition_latency.tcl
+
+# Filler only: decap cells placed after routing can break spacing to wires.
+filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix]
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $output_dir/txg_top.odb
+write_def $output_dir/txg_top.def
+write_verilog $output_dir/txg_top.v
+
+# One set of extraction rules; its SPEF is read at each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output_dir/txg_top.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $output_dir/txg_top.spef
+}
+read_constraints
+report_stage final ""
+report_clock_latency -include_internal_latency > $output_dir/latency.rpt
+report_register_latency $output_dir/registers.rpt
+
+# Slack at each corner, and the clock's arrival at each partition's pin
+set stream [open $output_dir/corners.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach check {max min} {
+    puts $stream [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
+      [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
+  }
+}
+foreach iterm [partition_clock_pins] {
+  set pin [get_pins [[$iterm getInst] getName]/core_clk]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  puts $stream [format "%s/core_clk: %.1f ps slow, %.1f ps fast" [[$iterm getInst] getName] \
+    [expr {1e12 * [dict get $arrival core_clk slow]}] [expr {1e12 * [dict get $arrival core_clk fast]}]]
+}
+close $stream

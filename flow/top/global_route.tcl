@@ -1,0 +1,66 @@
+# txg_top global route, judged for overflow, then repair on the routed estimates
+source $::env(FLOW_DIR)/top/corners.tcl
+
+set build_dir $::env(TOP_BUILD)
+set output_dir $build_dir/global_route
+file mkdir $output_dir
+
+read_db $build_dir/cts/txg_top.odb
+set_dont_use_cells
+read_constraints
+set_estimates
+source $::env(FLOW_DIR)/top/stage_report.tcl
+source $::env(FLOW_DIR)/top/fences.tcl
+source $::env(FLOW_DIR)/top/partition_latency.tcl
+
+# The router writes the congestion report only where it overflows. Then the
+# database is kept for a look, and the flow stops before detailed routing.
+proc route_or_stop {report} {
+  file delete $report
+  global_route -congestion_iterations 50 -congestion_report_file $report -allow_congestion -verbose
+  if {[file exists $report] && [file size $report] > 0} {
+    write_db $::output_dir/congested.odb
+    error "global route overflows, see $report"
+  }
+}
+route_or_stop $output_dir/congestion.rpt
+report_stage routed -global_routing
+
+# Repair on the routed estimates, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent $hold_buffer_percent
+move_into_rows
+join_fences
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $output_dir/congestion_incremental.rpt
+report_stage repaired -global_routing
+
+# Slack at each corner, and the clock's arrival at each partition's pin
+set stream [open $output_dir/corners.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach check {max min} {
+    puts $stream [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
+      [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
+  }
+}
+foreach iterm [partition_clock_pins] {
+  set pin [get_pins [[$iterm getInst] getName]/core_clk]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  puts $stream [format "%s/core_clk: %.1f ps slow, %.1f ps fast" [[$iterm getInst] getName] \
+    [expr {1e12 * [dict get $arrival core_clk slow]}] [expr {1e12 * [dict get $arrival core_clk fast]}]]
+}
+close $stream
+
+# ASAP7's technology LEF has no antenna rules and the platform no diode
+# cell, so the check is kept and the repair has nothing to do.
+check_antennas -report_file $output_dir/antenna.rpt
+
+write_guides $output_dir/txg_top.guide
+write_db $output_dir/txg_top.odb
