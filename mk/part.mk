@@ -27,7 +27,7 @@ part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/reports/layout.png
 part-check: $(PART_BUILD)/check.ok
 part-cts: $(PART_BUILD)/cts.odb
 part-route: $(PART_BUILD)/detail_route.odb
-part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds
+part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
 PART_SUMS := $(PART_BUILD)/sums
@@ -99,6 +99,10 @@ $(PART_BUILD)/eco.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/eco.odb $(PART_SUMS)/final.sum
 	$(call part_openroad,flow/part/final.tcl,$(PART_BUILD)/final.log)
+
+# Picture of the final layout, as committed in runs/txg_part_route.png
+$(PART_BUILD)/final/txg_part.png: $(PART_BUILD)/final/txg_part.odb flow/part/image.tcl
+	$(call part_openroad,flow/part/image.tcl,$(PART_BUILD)/final/image.log)
 
 # Timing views, one corner a session, and the abstract with the slow one
 PART_VIEW_SOURCES := flow/part/views.tcl flow/part/abstract.tcl $(PART_FUNC_SDC) flow/common/platform.tcl

@@ -87,5 +87,25 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      - ``06_partition_clock_tree.rst``
+   * - 7
+     - ``txg_part``, wide spine-side channel, gate clock balance
+     - detailed route, final, GDS, views; whole sign-off run (fails)
+     - -40.1 (sign-off)
+     - -62.3
+     - -37.1 at FF (sign-off)
+     - 0
+     - 1 router marker, DRC 0
+     - 7,440
+     - ``07_partition_route.rst``
+   * - 8
+     - ``txg_top``, provisional and the partition's own views
+     - global route; detailed route diverged
+     - -47.3
+     - -2,246
+     - +3.2 at FF
+     - 0
+     -
+     -
+     - ``08_top_route.rst``
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west) and ``txg_top_place.png`` (the top after placement).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) and ``txg_top_place.png`` (the top after placement, run 3).

@@ -50,3 +50,9 @@ input_ns = [0.0, 0.423]
 [[timing.port]]
 name = ["rst_n"]
 input_ns = [0.0, 0.235]
+
+# The descriptor's port field chose this partition in the spine.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[78]", "desc_data[79]"]
+reason = "the port field (bits 79:78) routes each descriptor to its partition in the spine, so the partition never reads it"

@@ -4,26 +4,36 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after global placement: the four partitions in mirrored pairs beside the spine](runs/txg_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS and a full sign-off run are still to come. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had a whole sign-off run, which fails on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker (run 7). The top is built through global route with the partition's own views; its detailed route has not converged and its insertion delay is over the limit (run 8). The open items are listed below and in `signoff/pending`.
+
+**RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (doc/plan.rst, Partition outline). After freeze, an RTL change needs a reason from a report, a review or a failing test.
+
+![txg_part after routing: the SRAM rows north and south, the spine side to the west](runs/txg_part_route.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Stream rate, 512 B packets, beats of different IDs interleaved | at least 0.9 beats a cycle | 0.878 (miss) | bench `+test=workload`, runs 4 and 5 |
-| Stream rate, each two-beat burst returned whole | 0.9 beats a cycle | 0.779 (miss) | bench `+test=whole_burst`, run 4 |
+| Stream rate, 512 B packets, beats of different IDs interleaved | at least 0.9 beats a cycle | 0.878 (miss); 0.855 in sign-off's bench run | bench `+test=workload`, runs 4, 5 and 7 |
+| Stream rate, each two-beat burst returned whole | 0.9 beats a cycle | 0.779 (miss); 0.746 in sign-off's bench run | bench `+test=whole_burst`, runs 4 and 7 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.878, 0.882, 0.850 (miss) | `make tag-count`, run 5 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 167 of every 1000 halves later, the worst at edge 13 (miss) | `make read-path`, runs 2 and 4 |
-| Core clock | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | after placement and repair, ideal clocks: 0 ps (partition), +20.7 ps (top, provisional partition views) | run 3 |
-| Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,207 after synthesis, 9,203 flops, 40 tags | run 3 |
+| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | sign-off, extracted: setup -40.1 ps at SS (4 endpoints), hold +5.7 ps at SS, -18.5 ps at TT (60 endpoints) and -37.1 ps at FF (676) (miss) | run 7 |
+| Core clock, top | as above | global route with the partition's views: setup -47.3 ps at SS, hold +8.2 ps at SS and +3.2 ps at FF; not detail-routed (miss) | run 8 |
+| Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 47,748 placed with tree and repair buffers, 9,203 flops, 40 tags | run 7 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
-| Partition utilization | 54% | 55.6% (placed, macros counted), outline 131.328 x 259.2 um | run 3 |
+| Partition utilization | 54% | 57.9% routed (sign-off's figure, macros counted), outline 131.328 x 259.2 um | run 7 |
 | Scan chains per partition | eight of at most 1,200 flops | eight of 1,151 | run 3 |
-| SLVT share | at most 32% of cells | 9.2% (partition, placed) | run 3 |
-| Insertion delay, skew, port clock latency, hold buffers, IR drop | 600 ps, 100 ps, 25 ps, 10%, 1% and 2% | not yet measured: no clock tree or routing | |
+| SLVT share | at most 32% of cells | 9.2% (partition, placed); not measured on the final netlist | run 3 |
+| Insertion delay | at most 600 ps, flat | partition alone 317 ps mean at SS (sign-off); top global route: spine registers 724 ps mean, partition clock pins 330 to 351 ps, so the partitions' registers sit near 700 ps (miss) | runs 7 and 8 |
+| Skew | at most 100 ps, flat | partition alone 129 ps (sign-off's clock skew figure, miss); flat not measured | run 7 |
+| Port clock latency, hold-buffer area | within 25 ps; under 10% | not measured: the flat clock report needs the top's final netlist | |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top not measured | run 7 |
+| Power | | partition 70.1 mW at TT on the bench's workload, 52.2 mW of it in the SRAMs | run 7 |
 | Channels between partitions | at most 12 um | 10.8 um, die 312.768 x 537.840 um | run 3 |
+| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains (`make scan-shift-part`); top: no final netlist | run 7 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
-| Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants passed with seven survivors, since answered by new bench steps | run 5 |
+| Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 26 of 30 at the partition in sign-off (86.7%) | runs 5 and 7 |
 
 ## Building and testing
 
@@ -33,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`).
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-final` (after a timing ECO on the routed database: filler, netlist, SPEF and GDS in `build/part/final/`) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -58,9 +68,10 @@ The full list, with figures, is `signoff/pending`. In short:
 
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (runs/04_stream_rate.rst).
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
-- Nothing is built past placement: no clock trees, routing, GDS, hand-off views, flat timing, clock report, IR drop, scan shift simulation or whole sign-off run. The top is placed with provisional partition views, so its figures are estimates.
-- Coverage is 100% of lines and branches at both levels and runs in CI. RTL freeze is not declared.
-- The partition is built through its clock tree (`make part-cts`): at SS with placement parasitics, setup +10.5 ps and hold +3.2 ps after 5,391 hold buffers. The tree clocks the clock gates about 200 ps ahead of the registers, and the register clock pins spread from 321 to 455 ps, with the SRAMs' clock pins at 196 to 340 ps, so the 100 ps skew limit is not met yet. The links' valid takes 45% of the period outside the partition (the clock gates it opens are clocked early).
-- The partition's first global route (`build/part/global_route.odb`) ended with 407 gcells of overflow, mostly where the top's M6 bands lie over the west SRAM column (no horizontal track is left there over the SRAM). Detailed routing, GDS and the hand-off views have not run.
+- The partition's whole sign-off run (run 7) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement and macros, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; one M2 spacing marker beside bank 1's SRAM; and the missing run record. A timing ECO stage on the routed database (SS and FF together) is written and was running when this was committed; its result is not yet signed off.
+- The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register.
+- Insertion delay is over the 600 ps limit at the top: with the partition's own views its tree reaches the partition clock pins at 330 to 351 ps and the spine registers at 724 ps (mean, SS), balanced to the partitions' registers at about 700 ps. The plan's budget was 300 ps to the pins and 250 ps inside; the partition takes about 317 ps on average and the top's segment is too slow.
+- The top's detailed route diverged in its first pass (37,929 markers at 70% after 36 minutes, with the provisional views) and was stopped; its cause is not found. So the top has no final netlist, GDS or sign-off run, and flat timing, the clock report (port latency, hold-buffer area, SLVT share, flat skew) and the top's scan shift simulation have not run on final netlists. Setup at the top misses by 47 to 55 ps at 64 clock-gate enables of the read buffers.
+- Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
