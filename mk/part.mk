@@ -19,7 +19,7 @@ part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-final part-views
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-final part-views
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/scan_swap.odb
@@ -27,6 +27,7 @@ part-place: $(PART_BUILD)/place.odb $(PART_BUILD)/reports/layout.png
 part-check: $(PART_BUILD)/check.ok
 part-cts: $(PART_BUILD)/cts.odb
 part-route: $(PART_BUILD)/detail_route.odb
+part-eco: $(PART_BUILD)/eco.odb
 part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
@@ -87,7 +88,8 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
 # Timing ECO on the routed database, with its parasitics from a session of
-# their own
+# their own. Its detailed route stops on DRT-1231 (a pin without an access
+# point), so the final stage still starts from the detailed route.
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
@@ -97,7 +99,7 @@ $(PART_BUILD)/eco.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route
 
 # Filler, final database, netlist and parasitics
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON)))
-$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/eco.odb $(PART_SUMS)/final.sum
+$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/final.sum
 	$(call part_openroad,flow/part/final.tcl,$(PART_BUILD)/final.log)
 
 # Picture of the final layout, as committed in runs/txg_part_route.png

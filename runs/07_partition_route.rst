@@ -121,4 +121,10 @@ Figures of the run: utilization 57.9%, 47,748 placed cells, 9,203 registers, clo
 Timing ECO
 ----------
 
-The flow before the ECO repaired hold at SS alone, where hold is easiest, so TT and FF missed. ``flow/part/eco.tcl`` loads SS and FF together with the routed database and its parasitics (``flow/part/extract.tcl`` writes them in a session of its own, since extraction drops the router's patches), and repairs slew, setup at SS and hold at both corners. Its reading before the edits equals sign-off's: setup -40.10 ps, hold -37.14 ps. It found 4,131 hold endpoints and inserted 3,978 hold buffers (+1.9% area), resized 24 cells for setup (+14.4 ps with 10 ps of margin) and buffered 14 slew nets; 13,417 nets lost their wires and were routed again.
+The flow before the ECO repaired hold at SS alone, where hold is easiest, so TT and FF missed. ``flow/part/eco.tcl`` loads SS and FF together with the routed database and its parasitics (``flow/part/extract.tcl`` writes them in a session of its own, since extraction drops the router's patches), and repairs slew, setup at SS and hold at both corners. Its reading before the edits equals sign-off's: setup -40.10 ps, hold -37.14 ps. It found 4,131 hold endpoints and inserted 3,978 hold buffers (+1.9% area), resized 24 cells for setup (+14.4 ps with 10 ps of margin) and buffered 14 slew nets; 13,417 nets lost their wires for routing again.
+
+The ECO's detailed route then stopped after about 50 minutes::
+
+   [ERROR DRT-1231] Pin u_staging.u_aligner.u_output.tx_tdata\[208\]$_DFFE_PP_/SI does not have access point
+
+That pin's net was not among those the ECO touched. The ECO writes no database, and the final stage still starts from the detailed route, so the sign-off figures above stand for the partition as built. The next round destroys the wires of such nets too and routes again.

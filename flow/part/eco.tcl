@@ -1,6 +1,6 @@
 # txg_part timing ECO on the routed database: slew, setup at SS and hold at
 # SS and FF on extracted parasitics, and the router's last markers, then the
-# changed nets routed again. The final stage extracts the result.
+# changed nets routed again
 source [file dirname [info script]]/../common/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 source [file dirname [info script]]/settings.tcl

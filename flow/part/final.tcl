@@ -1,6 +1,6 @@
 # txg_part filler, supply connections and the final database, netlist and parasitics
 source [file dirname [info script]]/../common/open.tcl
-read_db build/part/eco.odb
+read_db build/part/detail_route.odb
 file mkdir build/part/final
 
 # Each threshold flavor fills next to its own cells.

@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-final` (after a timing ECO on the routed database: filler, netlist, SPEF and GDS in `build/part/final/`) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`), `make part-eco` (the timing ECO, which fails) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -68,7 +68,7 @@ The full list, with figures, is `signoff/pending`. In short:
 
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (runs/04_stream_rate.rst).
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
-- The partition's whole sign-off run (run 7) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement and macros, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; one M2 spacing marker beside bank 1's SRAM; and the missing run record. A timing ECO stage on the routed database (SS and FF together) is written and was running when this was committed; its result is not yet signed off.
+- The partition's whole sign-off run (run 7) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement and macros, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; one M2 spacing marker beside bank 1's SRAM; and the missing run record. A timing ECO stage on the routed database (`make part-eco`, SS and FF together) reads the same slacks as sign-off and inserts 3,978 hold buffers, but its detailed route stopped 50 minutes in with `DRT-1231` (a scan input without an access point, on a net it had not touched), so the final stage still starts from the detailed route without it.
 - The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register.
 - Insertion delay is over the 600 ps limit at the top: with the partition's own views its tree reaches the partition clock pins at 330 to 351 ps and the spine registers at 724 ps (mean, SS), balanced to the partitions' registers at about 700 ps. The plan's budget was 300 ps to the pins and 250 ps inside; the partition takes about 317 ps on average and the top's segment is too slow.
 - The top's detailed route diverged in its first pass (37,929 markers at 70% after 36 minutes, with the provisional views) and was stopped; its cause is not found. So the top has no final netlist, GDS or sign-off run, and flat timing, the clock report (port latency, hold-buffer area, SLVT share, flat skew) and the top's scan shift simulation have not run on final netlists. Setup at the top misses by 47 to 55 ps at 64 clock-gate enables of the read buffers.
