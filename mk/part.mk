@@ -88,14 +88,19 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
 # Timing ECO on the routed database, with its parasitics from a session of
-# their own. Its detailed route stops on DRT-1231 (a pin without an access
-# point), so the final stage still starts from the detailed route.
+# their own: repairs and placement (eco_placed.odb), then the route of every
+# net (eco.odb). Its route is clean, but it leaves slew and setup worse than
+# the detailed route (run 9), so the final stage still starts from the
+# detailed route.
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
 $(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) flow/common/platform.tcl))
-$(PART_BUILD)/eco.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
+$(PART_BUILD)/eco_placed.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco.log)
+$(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/eco_placed.odb $(PART_SUMS)/eco_route.sum
+	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco_route.log)
 
 # Filler, final database, netlist and parasitics
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON)))

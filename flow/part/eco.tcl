@@ -1,6 +1,7 @@
-# txg_part timing ECO on the routed database: slew, setup at SS and hold at
-# SS and FF on extracted parasitics, and the router's last markers, then the
-# changed nets routed again
+# txg_part timing ECO on the routed database, first part: clock leaves split
+# where their pins' slew is high, then slew, setup at SS and hold at SS and FF
+# repaired on extracted parasitics. Every net then loses its wire and gets a
+# new global route; flow/part/eco_route.tcl routes them in detail.
 source [file dirname [info script]]/../common/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 source [file dirname [info script]]/settings.tcl
@@ -18,6 +19,9 @@ read_db build/part/detail_route.odb
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }
+# The hold-buffer cells (HB1xp67 to HB4xp67) fall under the fractional-drive
+# ban; hold repair may use them, since one gives the delay of several buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set ::clock_tree_built 1
 read_sdc constraints/txg_part_func.sdc
 set_propagated_clock [all_clocks]
@@ -28,54 +32,173 @@ source [file dirname [info script]]/layers.tcl
 # One set of extraction rules serves both corners.
 read_spef -corner ss build/part/detail_route.spef
 read_spef -corner ff build/part/detail_route.spef
-report_worst_slack -max > build/part/reports/eco_timing.txt
+set timing [open build/part/reports/eco_timing.txt w]
+puts $timing "before the ECO"
+close $timing
+report_worst_slack -max >> build/part/reports/eco_timing.txt
 report_worst_slack -min >> build/part/reports/eco_timing.txt
 report_tns >> build/part/reports/eco_timing.txt
 
-# Every instance's master and place before the edits
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
-global_route -start_incremental
+# Clock leaves whose register pins see more than 55 ps of slew at SS (the
+# sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here) are
+# split in two by place: a second buffer of the same kind, driven from the
+# same net as the first, takes the group of sinks farther from it.
+proc sink_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+proc split_clock_net {block net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    return 0
+  }
+  set driver_inst [$driver getInst]
+  set input_net [[$driver_inst findITerm A] getNet]
+  lassign [sink_xy $driver] dx dy
+  # Two groups by place: seeds at the sink nearest to the driver and the one
+  # farthest from it, then four rounds of nearest-centre assignment.
+  set points {}
+  foreach iterm $sinks {
+    lappend points [concat $iterm [sink_xy $iterm]]
+  }
+  set sorted [lsort -real -index 0 [lmap p $points {
+    list [expr {abs([lindex $p 1] - $dx) + abs([lindex $p 2] - $dy)}] $p}]]
+  set near [lrange [lindex $sorted 0 1] 1 2]
+  set far [lrange [lindex $sorted end 1] 1 2]
+  for {set round 0} {$round < 4} {incr round} {
+    set group_near {}
+    set group_far {}
+    foreach p $points {
+      lassign $p iterm x y
+      set d_near [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+      set d_far [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
+      if {$d_far < $d_near} {
+        lappend group_far $p
+      } else {
+        lappend group_near $p
+      }
+    }
+    if {[llength $group_far] == 0 || [llength $group_near] == 0} {
+      return 0
+    }
+    foreach var {near far} group [list $group_near $group_far] {
+      set sx 0
+      set sy 0
+      foreach p $group {
+        set sx [expr {$sx + [lindex $p 1]}]
+        set sy [expr {$sy + [lindex $p 2]}]
+      }
+      set $var [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  # The leaf's old wire reaches pins that move to the new net.
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set name [$driver_inst getName]_split
+  set inst [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set new_net [odb::dbNet_create $block [$net getName]_split]
+  $new_net setSigType CLOCK
+  $inst setLocation [expr {int([lindex $far 0])}] [expr {int([lindex $far 1])}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $new_net
+  foreach p $group_far {
+    set iterm [lindex $p 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  return [llength $group_far]
+}
+set split_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 55} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set split_nets [$net getName] $net
+  }
+}
+# Branch nets of the tree (clock buffer to buffers only) whose wire takes
+# more than 30 ps at SS to a sink are split the same way: their far sinks
+# are the late ones, such as the stream input entries' port registers.
+foreach inst [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $inst -filter "direction==output"]
+  set driver_arrival [get_property $output arrival_max_rise]
+  if {$driver_arrival eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $output]
+  set sinks [get_pins -of_objects $net -filter "direction==input"]
+  set branch 1
+  foreach pin $sinks {
+    if {[get_property $pin lib_pin_name] ne "A"} {
+      set branch 0
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival - $driver_arrival > 30} {
+      set db_net [sta::sta_to_db_net $net]
+      dict set split_nets [$db_net getName] $db_net
+      break
+    }
+  }
+}
+set split_report [open build/part/reports/eco_clock_split.txt w]
+foreach name [lsort [dict keys $split_nets]] {
+  set net [dict get $split_nets $name]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set moved [split_clock_net $block $net]
+  puts $split_report "$name: $moved of $sinks sinks to a second buffer"
+}
+close $split_report
+puts "ECO: [dict size $split_nets] clock leaves split"
+global_connect
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
-# Nets on new, resized or moved instances lose their wires, as do the nets
-# of the router's remaining markers.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set markers [open build/part/reports/route_drc.rpt]
-foreach {- name} [regexp -all -inline {net:(\S+)} [read $markers]] {
-  set net [$block findNet [string map {\\ ""} $name]]
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-close $markers
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc build/part/reports/eco_route_drc.rpt -verbose 1
+set timing [open build/part/reports/eco_timing.txt a]
+puts $timing "after the ECO's repairs, before routing"
+close $timing
+report_worst_slack -max >> build/part/reports/eco_timing.txt
+report_worst_slack -min >> build/part/reports/eco_timing.txt
+report_tns >> build/part/reports/eco_timing.txt
 
-write_db build/part/eco.odb
+# Every net is routed again from a fresh global route, with the routing
+# stage's settings: the global router, started incrementally on the routed
+# database, had not finished after 55 minutes, where a whole global route of
+# the partition takes under five (run 9).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 50 -congestion_report_file build/part/reports/eco_congestion.rpt \
+  -allow_congestion -verbose
+write_db build/part/eco_placed.odb

@@ -1,0 +1,16 @@
+name,figure,value
+txg_part,bench_beats_per_cycle,0.855
+txg_part,bench_cycles,5313
+txg_part,bench_whole_burst_beats_per_cycle,0.746
+txg_part,cell_area_um2,7439.5
+txg_part,core_area_um2,32592
+txg_part,die_area_um2,34040.2
+txg_part,excepted_endpoints,0
+txg_part,exceptions,2
+txg_part,hold_slack_ns,-0.037141
+txg_part,period_ns,0.94118
+txg_part,power_mw,70.0959
+txg_part,setup_slack_ns,-0.040103
+txg_part,synth_cells,39910
+txg_part,timed_endpoints,40044
+txg_part,wire_length_um,487175
