@@ -32,12 +32,17 @@ source [file dirname [info script]]/layers.tcl
 # One set of extraction rules serves both corners.
 read_spef -corner ss build/part/detail_route.spef
 read_spef -corner ff build/part/detail_route.spef
-set timing [open build/part/reports/eco_timing.txt w]
-puts $timing "before the ECO"
-close $timing
-report_worst_slack -max >> build/part/reports/eco_timing.txt
-report_worst_slack -min >> build/part/reports/eco_timing.txt
-report_tns >> build/part/reports/eco_timing.txt
+# Worst slacks and setup TNS under a heading, in the ECO's timing report
+proc report_eco_timing {heading mode} {
+  set report build/part/reports/eco_timing.txt
+  set stream [open $report $mode]
+  puts $stream $heading
+  close $stream
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_tns >> $report
+}
+report_eco_timing "before the ECO" w
 
 set block [ord::get_db_block]
 
@@ -179,12 +184,7 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
-set timing [open build/part/reports/eco_timing.txt a]
-puts $timing "after the ECO's repairs, before routing"
-close $timing
-report_worst_slack -max >> build/part/reports/eco_timing.txt
-report_worst_slack -min >> build/part/reports/eco_timing.txt
-report_tns >> build/part/reports/eco_timing.txt
+report_eco_timing "after the ECO's repairs, before routing" a
 
 # Every net is routed again from a fresh global route, with the routing
 # stage's settings: the global router, started incrementally on the routed
