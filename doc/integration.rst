@@ -31,7 +31,7 @@ Each Liberty model is written in a session that loads only its own corner, from 
 Pins
 ----
 
-The spine is 39.744 um wide and its centre line is 163.296 um from the west edge. The pins of the north and south edges are placed relative to that line. North and south pins are on M5 and M7, and west and east pins on M4.
+The spine is 53.568 um wide and its centre line is 168.480 um from the west edge. The pins of the north and south edges are placed relative to that line. North and south pins are on M5 and M7, and west and east pins on M4.
 
 .. list-table::
    :header-rows: 1

@@ -318,7 +318,7 @@ Pins in the bands are on M4. The north and south edges have none.
 Top
 ~~~
 
-The top is 326.592 by 563.760 um. The spine runs north to south in the middle, 39.744 um wide, and the partitions stand in mirrored pairs on either side, each with its master's west edge against the spine. The north and south partitions of a pair are 10.8 um apart, within the 12 um limit. Across, two partitions and the spine come to 316.224 um, and down, two partitions and the channel come to 555.120 um, with margins of 5.184 and 4.320 um for the pins. Every instance is placed on the 1.728 by 2.16 um grid, so sites and tracks line up in both orientations.
+The top is 336.960 by 537.840 um. The spine runs north to south in the middle, 53.568 um wide, and the partitions stand in mirrored pairs on either side, each with its master's west edge against the spine. The north and south partitions of a pair are 10.8 um apart, within the 12 um limit. Across, two partitions, the spine and a column of rows outside each partition for the stream ports' buffers (5.184 um) come to 326.592 um, and down, two partitions and the channel come to 529.200 um, with margins of 5.184 and 4.320 um for the pins. The spine was 39.744 um wide until run 9: its fences then held 67 to 71% of cells after global route and detailed routing did not converge, so it grew by eight grid columns and its fences are sized for 45% of their area in cells. Every instance is placed on the 1.728 by 2.16 um grid, so sites and tracks line up in both orientations.
 
 .. list-table::
    :header-rows: 1
@@ -351,23 +351,32 @@ Clocks and modes
 
 One ``core_clk`` tree runs from the pin at the north edge, above the spine, down the middle of the spine to a central point between the pairs, and from there in an H to the four partition clock pins and to the spine's own leaves. The partition clock pins sit at mid-height on the spine edge, so all four are about 150 um from the central point and about 410 um of tree from the pin. Each partition's tree is built once in the master, so the west copies carry a mirrored tree. The SRAM clock pins are leaves of the register tree. ``fab_clk`` clocks only the AHB-Lite side at the north end of the spine.
 
-.. list-table:: Clock latency budget
+.. list-table:: Clock latency budget, and the figures measured so far at SS
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
+     - Measured (ps)
    * - ``core_clk`` pin to each partition's clock pin
      - 300
+     - 330 to 351 at global route (run 8)
    * - Partition clock pin to its flops and SRAM clock pins
      - 250
+     - 317 mean, 129 of skew, after routing (run 7)
    * - Insertion at the partitions' flops
      - 550
+     - 647 to 668, the sum of the two rows above (runs 7 and 8)
    * - Insertion at the spine's flops, balanced to the partitions'
      - 550
+     - 724 mean at global route (run 8)
    * - Insertion limit
      - 600
+     -
    * - Skew across both levels (limit 100)
      - under 60
+     - not yet measured on a routed top
+
+The budget is not met. The partition's tree takes 67 ps more than its share: its gated branches were brought up to the ungated registers' mean by delay chains, and its leaves are BUFx8 and BUFx12 cells on M4 to M6. The top's tree takes 30 to 50 ps more than its share on the way down the spine. Meeting 600 ps needs both trees shorter; the budget stands as the target.
 
 Each partition's SDC states the top's 300 ps as the source latency of ``core_clk``, and the flat extracted latency from the top's pin to each partition's clock pin must lie within 25 ps of it (275 to 325 ps). Each partition port is registered within a few microns of its pin, so the paths between the levels are short flop-to-flop paths that are timed with both trees in view.
 

@@ -25,7 +25,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      - 8,632
-     - ``01_partition_first_placement.rst``
+     - "first full-size synthesis and placement of txg_part"
    * - 2
      - models
      - Murphi, both models
@@ -35,7 +35,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      -
-     - ``02_models.rst``
+     - "Murphi models of the messages and the read data pipeline"
    * - 3
      - ``txg_part``, second write path, 40 tags
      - global placement, repair
@@ -45,7 +45,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      - 6,683
-     - ``03_placement.rst``
+     - "both levels placed at full size"
    * - 3
      - ``txg_top``, provisional partition views
      - global placement, repair
@@ -55,7 +55,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      - 5,187
-     - ``03_placement.rst``
+     - "both levels placed at full size"
    * - 4
      - bench, stream rate
      - RTL simulation
@@ -65,7 +65,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      -
-     - ``04_stream_rate.rst``
+     - "stream rate against the edge-6 bound"
    * - 5
      - bench, mutants, tag counts, reset simulation
      - RTL simulation
@@ -75,7 +75,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      -
      -
-     - ``05_function.rst``
+     - "bench, mutants, tag counts and the reset simulation"
 
    * - 6
      - ``txg_part``, clock tree
@@ -86,7 +86,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 407
      -
      -
-     - ``06_partition_clock_tree.rst``
+     - "partition clock tree and first global route"
    * - 7
      - ``txg_part``, wide spine-side channel, gate clock balance
      - detailed route, final, GDS, views; whole sign-off run (fails)
@@ -96,7 +96,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - 1 router marker, DRC 0
      - 7,440
-     - ``07_partition_route.rst``
+     - "partition channels, gate clock balance and routing"
    * - 8
      - ``txg_top``, provisional and the partition's own views
      - global route; detailed route diverged
@@ -106,6 +106,26 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      -
      -
-     - ``08_top_route.rst``
+     - "top clock tree, global route and a first detailed route"
+   * - 9
+     - ``txg_part``, timing ECO on run 7's route
+     - ECO, every net routed again, sign-off
+     - -476.8
+     -
+     - -27.0 at FF
+     -
+     - 0
+     - 7,841
+     - "partition timing ECO, and a wider spine for the top's detailed route"
+   * - 9
+     - ``txg_top``, spine 53.568 um, run 7's partition views
+     - global route; detailed route
+     - -50.0
+     - -3,424
+     - -3.8 at FF
+     - 0
+     -
+     -
+     - "partition timing ECO, and a wider spine for the top's detailed route"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) and ``txg_top_place.png`` (the top after placement, run 3).

@@ -51,20 +51,21 @@ output_ns = [0.0, 0.375]
 
 # Bumps at the chip's pitch of 50 um for each rail, the VSS rows staggered
 # 25 um from the VDD rows. Each bump is one point on its rail's M9 strap
-# (the grid's VDD straps lie at x = 22.684 + 25k um, its VSS straps at 10.184 + 25k um).
+# (the grid's VDD straps lie at x = 22.684 + 25k um, its VSS straps at 10.184 + 25k um,
+# across a die of 336.96 um).
 [power]
 sources.VDD = [
-  ["M9", 22.684, 25.0], ["M9", 72.684, 25.0], ["M9", 122.684, 25.0], ["M9", 172.684, 25.0], ["M9", 222.684, 25.0], ["M9", 272.684, 25.0],
-  ["M9", 22.684, 75.0], ["M9", 72.684, 75.0], ["M9", 122.684, 75.0], ["M9", 172.684, 75.0], ["M9", 222.684, 75.0], ["M9", 272.684, 75.0],
-  ["M9", 22.684, 125.0], ["M9", 72.684, 125.0], ["M9", 122.684, 125.0], ["M9", 172.684, 125.0], ["M9", 222.684, 125.0], ["M9", 272.684, 125.0],
-  ["M9", 22.684, 175.0], ["M9", 72.684, 175.0], ["M9", 122.684, 175.0], ["M9", 172.684, 175.0], ["M9", 222.684, 175.0], ["M9", 272.684, 175.0],
-  ["M9", 22.684, 225.0], ["M9", 72.684, 225.0], ["M9", 122.684, 225.0], ["M9", 172.684, 225.0], ["M9", 222.684, 225.0], ["M9", 272.684, 225.0],
-  ["M9", 22.684, 275.0], ["M9", 72.684, 275.0], ["M9", 122.684, 275.0], ["M9", 172.684, 275.0], ["M9", 222.684, 275.0], ["M9", 272.684, 275.0],
-  ["M9", 22.684, 325.0], ["M9", 72.684, 325.0], ["M9", 122.684, 325.0], ["M9", 172.684, 325.0], ["M9", 222.684, 325.0], ["M9", 272.684, 325.0],
-  ["M9", 22.684, 375.0], ["M9", 72.684, 375.0], ["M9", 122.684, 375.0], ["M9", 172.684, 375.0], ["M9", 222.684, 375.0], ["M9", 272.684, 375.0],
-  ["M9", 22.684, 425.0], ["M9", 72.684, 425.0], ["M9", 122.684, 425.0], ["M9", 172.684, 425.0], ["M9", 222.684, 425.0], ["M9", 272.684, 425.0],
-  ["M9", 22.684, 475.0], ["M9", 72.684, 475.0], ["M9", 122.684, 475.0], ["M9", 172.684, 475.0], ["M9", 222.684, 475.0], ["M9", 272.684, 475.0],
-  ["M9", 22.684, 525.0], ["M9", 72.684, 525.0], ["M9", 122.684, 525.0], ["M9", 172.684, 525.0], ["M9", 222.684, 525.0], ["M9", 272.684, 525.0],
+  ["M9", 22.684, 25.0], ["M9", 72.684, 25.0], ["M9", 122.684, 25.0], ["M9", 172.684, 25.0], ["M9", 222.684, 25.0], ["M9", 272.684, 25.0], ["M9", 322.684, 25.0],
+  ["M9", 22.684, 75.0], ["M9", 72.684, 75.0], ["M9", 122.684, 75.0], ["M9", 172.684, 75.0], ["M9", 222.684, 75.0], ["M9", 272.684, 75.0], ["M9", 322.684, 75.0],
+  ["M9", 22.684, 125.0], ["M9", 72.684, 125.0], ["M9", 122.684, 125.0], ["M9", 172.684, 125.0], ["M9", 222.684, 125.0], ["M9", 272.684, 125.0], ["M9", 322.684, 125.0],
+  ["M9", 22.684, 175.0], ["M9", 72.684, 175.0], ["M9", 122.684, 175.0], ["M9", 172.684, 175.0], ["M9", 222.684, 175.0], ["M9", 272.684, 175.0], ["M9", 322.684, 175.0],
+  ["M9", 22.684, 225.0], ["M9", 72.684, 225.0], ["M9", 122.684, 225.0], ["M9", 172.684, 225.0], ["M9", 222.684, 225.0], ["M9", 272.684, 225.0], ["M9", 322.684, 225.0],
+  ["M9", 22.684, 275.0], ["M9", 72.684, 275.0], ["M9", 122.684, 275.0], ["M9", 172.684, 275.0], ["M9", 222.684, 275.0], ["M9", 272.684, 275.0], ["M9", 322.684, 275.0],
+  ["M9", 22.684, 325.0], ["M9", 72.684, 325.0], ["M9", 122.684, 325.0], ["M9", 172.684, 325.0], ["M9", 222.684, 325.0], ["M9", 272.684, 325.0], ["M9", 322.684, 325.0],
+  ["M9", 22.684, 375.0], ["M9", 72.684, 375.0], ["M9", 122.684, 375.0], ["M9", 172.684, 375.0], ["M9", 222.684, 375.0], ["M9", 272.684, 375.0], ["M9", 322.684, 375.0],
+  ["M9", 22.684, 425.0], ["M9", 72.684, 425.0], ["M9", 122.684, 425.0], ["M9", 172.684, 425.0], ["M9", 222.684, 425.0], ["M9", 272.684, 425.0], ["M9", 322.684, 425.0],
+  ["M9", 22.684, 475.0], ["M9", 72.684, 475.0], ["M9", 122.684, 475.0], ["M9", 172.684, 475.0], ["M9", 222.684, 475.0], ["M9", 272.684, 475.0], ["M9", 322.684, 475.0],
+  ["M9", 22.684, 525.0], ["M9", 72.684, 525.0], ["M9", 122.684, 525.0], ["M9", 172.684, 525.0], ["M9", 222.684, 525.0], ["M9", 272.684, 525.0], ["M9", 322.684, 525.0],
 ]
 sources.VSS = [
   ["M9", 10.184, 50.0], ["M9", 60.184, 50.0], ["M9", 110.184, 50.0], ["M9", 160.184, 50.0], ["M9", 210.184, 50.0], ["M9", 260.184, 50.0], ["M9", 310.184, 50.0],

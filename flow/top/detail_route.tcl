@@ -1,5 +1,8 @@
 # txg_top detailed route
 source $::env(FLOW_DIR)/top/corners.tcl
+# Detailed routing runs on eight threads, a fixed count, so that a run
+# repeats exactly.
+set_thread_count 8
 
 set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/detail_route

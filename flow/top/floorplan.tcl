@@ -26,7 +26,10 @@ set part_width [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
 set x_grid 1.728
 set y_grid 2.16
-set spine_width [expr {23 * $x_grid}]
+# The spine is 31 columns of the grid (53.568 um). At 23 (39.744 um) its
+# fences held 67 to 71% of cells after global route, and detailed routing
+# left 57,489 markers after its first pass (run 9).
+set spine_width [expr {31 * $x_grid}]
 set channel [expr {5 * $y_grid}]
 set margin_x [expr {3 * $x_grid}]
 set margin_y [expr {2 * $y_grid}]

@@ -15,6 +15,12 @@ source $::env(FLOW_DIR)/top/partition_latency.tcl
 
 # The router writes the congestion report only where it overflows. Then the
 # database is kept for a look, and the flow stops before detailed routing.
+# The platform's own reduction of the routing layers' capacity where cell
+# pins take tracks (M2 to M5), as in the partition: the router's estimate
+# otherwise counts tracks that the cells' pins use. M6 and M7 keep their
+# capacity; with 0.25 there too, 52 gcells of M7 overflowed beside the north
+# edge's pins above the north-east partition (run 9).
+set_global_routing_layer_adjustment M2-M5 0.25
 proc route_or_stop {report} {
   file delete $report
   global_route -congestion_iterations 50 -congestion_report_file $report -allow_congestion -verbose

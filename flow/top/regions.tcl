@@ -144,9 +144,11 @@ set spine_right [expr {$east_edge - $halo_dbu}]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Fences are sized for half of their area in cells. The rest leaves room for
-# the buffers and upsizing of repair and for gates that the walk left free.
-set fence_utilization 0.5
+# Fences are sized for 45% of their area in cells. The rest leaves room for
+# the buffers and upsizing of repair and for gates that the walk left free:
+# sized at 50% in a spine of 39.744 um, the fences held 67 to 71% of cells
+# after global route, and detailed routing did not converge (run 9).
+set fence_utilization 0.45
 proc fence_height {unit} {
   set width [ord::dbu_to_microns [expr {$::spine_right - $::spine_left}]]
   set height [ord::microns_to_dbu [expr {[dict get $::unit_area $unit] / $::fence_utilization / $width}]]

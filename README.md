@@ -4,9 +4,9 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after global placement: the four partitions in mirrored pairs beside the spine](runs/txg_top_place.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had a whole sign-off run, which fails on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker (run 7). The top is built through global route with the partition's own views; its detailed route has not converged and its insertion delay is over the limit (run 8). The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. A timing ECO on its route (run 9) routes clean and fixes the clock slew, but leaves setup and slew much worse, so it is not used. The top now has a spine of 53.568 um, after its detailed route on a spine of 39.744 um did not converge (run 9); its insertion delay is over the limit. The open items are listed below and in `signoff/pending`.
 
-**RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (doc/plan.rst, Partition outline). After freeze, an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 ![txg_part after routing: the SRAM rows north and south, the spine side to the west](runs/txg_part_route.png)
 
@@ -30,7 +30,7 @@ The design is **not signed off**. The partition is routed to GDS and has had a w
 | Port clock latency, hold-buffer area | within 25 ps; under 10% | not measured: the flat clock report needs the top's final netlist | |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top not measured | run 7 |
 | Power | | partition 70.1 mW at TT on the bench's workload, 52.2 mW of it in the SRAMs | run 7 |
-| Channels between partitions | at most 12 um | 10.8 um, die 312.768 x 537.840 um | run 3 |
+| Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
 | Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains (`make scan-shift-part`); top: no final netlist | run 7 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 26 of 30 at the partition in sign-off (86.7%) | runs 5 and 7 |
@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`), `make part-eco` (the timing ECO, which fails) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew, setup and hold repaired at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -66,12 +66,13 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (runs/04_stream_rate.rst).
+- The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (record "Run 4: stream rate against the edge-6 bound").
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
-- The partition's whole sign-off run (run 7) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement and macros, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; one M2 spacing marker beside bank 1's SRAM; and the missing run record. A timing ECO stage on the routed database (`make part-eco`, SS and FF together) reads the same slacks as sign-off and inserts 3,978 hold buffers, but its detailed route stopped 50 minutes in with `DRT-1231` (a scan input without an access point, on a net it had not touched), so the final stage still starts from the detailed route without it.
+- The partition's whole sign-off run (runs 7 and 9, one layout) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement, macros and the record, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; and one M2 spacing marker beside bank 1's SRAM.
+- The timing ECO (`make part-eco`, run 9) splits 47 clock nets by place, repairs slew, setup at SS and hold at SS and FF on extracted parasitics, and routes every net again (76 minutes, no marker). Its sign-off run clears clock slew and routing and brings port skew to 61 ps and FF hold to -27.0 ps, but fails setup by 477 ps on 229 endpoints and slew on 497 pins: hold repair put `HB4xp67` cells on loaded nets whose parasitics it did not have. The final stage therefore still starts from the detailed route; the next ECO round needs estimated parasitics for new nets.
 - The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register.
 - Insertion delay is over the 600 ps limit at the top: with the partition's own views its tree reaches the partition clock pins at 330 to 351 ps and the spine registers at 724 ps (mean, SS), balanced to the partitions' registers at about 700 ps. The plan's budget was 300 ps to the pins and 250 ps inside; the partition takes about 317 ps on average and the top's segment is too slow.
-- The top's detailed route diverged in its first pass (37,929 markers at 70% after 36 minutes, with the provisional views) and was stopped; its cause is not found. So the top has no final netlist, GDS or sign-off run, and flat timing, the clock report (port latency, hold-buffer area, SLVT share, flat skew) and the top's scan shift simulation have not run on final netlists. Setup at the top misses by 47 to 55 ps at 64 clock-gate enables of the read buffers.
+- The top's detailed route on the 39.744 um spine did not converge (57,489 markers after its first pass, run 9): the fences, sized for 50% of their area in cells, held 67 to 71% after the tree, repair and global route, and the global router ran without the platform's capacity reduction, so it showed no overflow. The spine is now 53.568 um wide, its fences are sized for 45%, and global route reduces M2 to M5 by 0.25: no overflow, setup -50.0 ps and hold -3.8 ps at FF after repair, and 26,634 markers after the first pass of detailed routing, 5,919 after the second (run 9). The top has no final netlist, GDS or sign-off run yet, so flat timing, the clock report (port latency, hold-buffer area, SLVT share, flat skew) and the top's scan shift simulation have not run on final netlists. Setup at the top misses by about 50 ps at the read buffers' clock-gate enables and the host read path.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
