@@ -128,4 +128,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      -
      - "partition timing ECO, and a wider spine for the top's detailed route"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) and ``txg_top_place.png`` (the top after placement, run 3).
+   * - 10
+     - ``txg_top``, spine 53.568 um, run 7's partition views
+     - detailed route, final, GDS, whole sign-off
+     - -59.9
+     - -2,758
+     - -24.2 at FF
+     - 0
+     - 0
+     -
+     - "the top routed to GDS and its first whole sign-off run"
+
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 10, drawn by ``flow/top/image.tcl``).

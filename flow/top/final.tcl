@@ -9,8 +9,28 @@ read_db $build_dir/detail_route/txg_top.odb
 source $::env(FLOW_DIR)/top/stage_report.tcl
 source $::env(FLOW_DIR)/top/partition_latency.tcl
 
+# The split clock gates and the partition clock branch's buffers were named
+# after the nets that they drive, and a Verilog netlist can't hold a cell and
+# a wire of one name (yosys stops on it). Such cells get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "final: $renamed cells renamed apart from their nets"
+
 # Filler only: decap cells placed after routing can break spacing to wires.
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix]
+# Each threshold flavor fills next to its own cells (the placer stops with
+# DPL-0050 on RVT rows given LVT filler alone).
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

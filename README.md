@@ -2,9 +2,9 @@
 
 Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather descriptors, reads each packet's payload from host memory (over PCIe) or from the accelerator's HBM, and sends the packets, in order within each of 32 send queues, on four 256-bit AXI4-Stream ports, one for each 200G port. It is built in ASAP7 at 1.0625 GHz as one hardened partition, `txg_part` (eight 256x128 SRAMs of staging), placed four times in mirrored pairs around a spine of standard cells in `txg_top`.
 
-![txg_top after global placement: the four partitions in mirrored pairs beside the spine](runs/txg_top_place.png)
+![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. A timing ECO on its route (run 9) routes clean and fixes the clock slew, but leaves setup and slew much worse, so it is not used. The top now has a spine of 53.568 um, after its detailed route on a spine of 39.744 um did not converge (run 9); its insertion delay is over the limit. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. A timing ECO on its route (run 9) routes clean and fixes the clock slew, but leaves setup and slew much worse, so it is not used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, unlisted crossings and unlisted constant and unread ports; its insertion delay is over the limit. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -18,20 +18,20 @@ The design is **not signed off**. The partition is routed to GDS and has had two
 | Stream rate, each two-beat burst returned whole | 0.9 beats a cycle | 0.779 (miss); 0.746 in sign-off's bench run | bench `+test=whole_burst`, runs 4 and 7 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.878, 0.882, 0.850 (miss) | `make tag-count`, run 5 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 167 of every 1000 halves later, the worst at edge 13 (miss) | `make read-path`, runs 2 and 4 |
-| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | sign-off, extracted: setup -40.1 ps at SS (4 endpoints), hold +5.7 ps at SS, -18.5 ps at TT (60 endpoints) and -37.1 ps at FF (676) (miss) | run 7 |
-| Core clock, top | as above | global route with the partition's views: setup -47.3 ps at SS, hold +8.2 ps at SS and +3.2 ps at FF; not detail-routed (miss) | run 8 |
+| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | sign-off, extracted: setup -40.1 ps at SS (4 endpoints), hold +5.7 ps at SS, -18.5 ps at TT (60 endpoints) and -37.1 ps at FF (676) (miss) | runs 7 and 9 |
+| Core clock, top | as above | sign-off, extracted: setup -59.9 ps at SS (126 endpoints), hold -8.5 ps at SS, -9.9 ps at TT, -24.2 ps at FF (286) (miss); flat across both levels: setup -168.8 ps at SS, hold -38.1 ps at FF (2,755 endpoints) (miss) | run 10 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 47,748 placed with tree and repair buffers, 9,203 flops, 40 tags | run 7 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
 | Partition utilization | 54% | 57.9% routed (sign-off's figure, macros counted), outline 131.328 x 259.2 um | run 7 |
 | Scan chains per partition | eight of at most 1,200 flops | eight of 1,151 | run 3 |
-| SLVT share | at most 32% of cells | 9.2% (partition, placed); not measured on the final netlist | run 3 |
-| Insertion delay | at most 600 ps, flat | partition alone 317 ps mean at SS (sign-off); top global route: spine registers 724 ps mean, partition clock pins 330 to 351 ps, so the partitions' registers sit near 700 ps (miss) | runs 7 and 8 |
-| Skew | at most 100 ps, flat | partition alone 129 ps (sign-off's clock skew figure, miss); flat not measured | run 7 |
-| Port clock latency, hold-buffer area | within 25 ps; under 10% | not measured: the flat clock report needs the top's final netlist | |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top not measured | run 7 |
+| SLVT share | at most 32% of cells | 8.31% of 240,605 standard cells, flat (pass) | run 10, `make clock-report` |
+| Insertion delay | at most 600 ps, flat | 778.5 ps at SS, 600.8 at TT, 500.9 at FF, flat (miss); partition alone 317 ps mean at SS; the top reaches the partition clock pins at 307 to 337 ps | runs 7 and 10, `make clock-report` |
+| Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 173.3 ps at SS, 132.3 at TT, 115.3 at FF (miss); partition alone 129 ps | runs 7 and 10, `make clock-report` |
+| Port clock latency, hold-buffer area | within 25 ps; under 10% | each partition within -11.8 to +1.0 ps of its budget (pass); hold buffers 5.58% of the cell area (pass) | run 10, `make clock-report` |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top 8.04% on VDD and 5.91% on VSS from bumps at a 50 um pitch, the worst inside `u_part1` (miss) | runs 7 and 10 |
 | Power | | partition 70.1 mW at TT on the bench's workload, 52.2 mW of it in the SRAMs | run 7 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
-| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains (`make scan-shift-part`); top: no final netlist | run 7 |
+| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains; top: pass, 44 chains with 48,264 scan flops (`make scan-shift-part`, `make scan-shift-top`) | runs 7 and 10 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 26 of 30 at the partition in sign-off (86.7%) | runs 5 and 7 |
 
@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew, setup and hold repaired at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not run to its end, since the top's detailed route does not converge.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew, setup and hold repaired at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -71,8 +71,10 @@ The full list, with figures, is `signoff/pending`. In short:
 - The partition's whole sign-off run (runs 7 and 9, one layout) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement, macros and the record, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; and one M2 spacing marker beside bank 1's SRAM.
 - The timing ECO (`make part-eco`, run 9) splits 47 clock nets by place, repairs slew, setup at SS and hold at SS and FF on extracted parasitics, and routes every net again (76 minutes, no marker). Its sign-off run clears clock slew and routing and brings port skew to 61 ps and FF hold to -27.0 ps, but fails setup by 477 ps on 229 endpoints and slew on 497 pins: hold repair put `HB4xp67` cells on loaded nets whose parasitics it did not have. The final stage therefore still starts from the detailed route; the next ECO round needs estimated parasitics for new nets.
 - The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register.
-- Insertion delay is over the 600 ps limit at the top: with the partition's own views its tree reaches the partition clock pins at 330 to 351 ps and the spine registers at 724 ps (mean, SS), balanced to the partitions' registers at about 700 ps. The plan's budget was 300 ps to the pins and 250 ps inside; the partition takes about 317 ps on average and the top's segment is too slow.
-- The top's detailed route on the 39.744 um spine did not converge (57,489 markers after its first pass, run 9): the fences, sized for 50% of their area in cells, held 67 to 71% after the tree, repair and global route, and the global router ran without the platform's capacity reduction, so it showed no overflow. The spine is now 53.568 um wide, its fences are sized for 45%, and global route reduces M2 to M5 by 0.25: no overflow, setup -50.0 ps and hold -3.8 ps at FF after repair, and 26,634 markers after the first pass of detailed routing, 5,919 after the second (run 9). The top has no final netlist, GDS or sign-off run yet, so flat timing, the clock report (port latency, hold-buffer area, SLVT share, flat skew) and the top's scan shift simulation have not run on final netlists. Setup at the top misses by about 50 ps at the read buffers' clock-gate enables and the host read path.
+- Insertion delay and skew miss flat (`make clock-report`, run 10): 778.5 ps and 173.3 ps at SS against 600 and 100. The latest pins are the spine's, which the top balances to the partitions' registers, and the partition's own tree takes about 317 ps against the plan's 250. Port clock latency, hold-buffer area (5.58%) and the SLVT share (8.31%) pass.
+- The top's detailed route on the 39.744 um spine did not converge (57,489 markers after its first pass, run 9): the fences, sized for 50% of their area in cells, held 67 to 71% after the tree, repair and global route, and the global router ran without the platform's capacity reduction, so it showed no overflow. With the spine at 53.568 um, fences sized for 45% and M2 to M5 reduced by 0.25, global route has no overflow and the detailed route converges to no marker in 19 passes (runs 9 and 10).
+- The top's whole sign-off run (run 10) passes equivalence, gate-level simulation, bench, power, grid, LVS (metal traced to pins), placement, macros, corners, parasitics and clock slew, and fails on setup and hold, 707 slew pins at SS, IR drop (8.04% on VDD, the worst inside `u_part1`, whose M6 grid is fed only from the top's M7 straps), port-register skew (59.6 ps against 47), 82 crossings without a `[[crossing]]` entry, and 36 constant outputs and 7 unread inputs without an `[[allow]]` entry. See run 10's record for DRC, routing and mutants.
+- Flat timing (`make flat-timing`) runs on both levels' sign-off netlists and parasitics and fails: setup -168.8 ps at SS across the partition boundary (scan inputs and the spine's read-link registers into the partitions), hold misses at SS and FF, and a parasitics failure on 4,466 drivers. Those are the trees' 4,459 `clkload` dummy-load cells (3,552 of them inside the partitions), whose outputs drive nothing, and 7 unread input ports: the check counts drivers without loads, which is a fault of the check, not yet mended.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
