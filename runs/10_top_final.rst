@@ -129,7 +129,7 @@ Scan shift
 
 ``make scan-shift-top`` on the top's sign-off netlist with the partition's: 44 chains, 48,264 of 48,264 scan flops on them (4 flops without scan, the reset synchronisers), and the shift passes on every chain.
 
-Not finished
-------------
+DRC, levels and record
+----------------------
 
-The whole sign-off run's DRC, levels and record had not reported when this record was written, so ``runs/signoff.csv`` has no ``txg_top`` row yet.
+DRC ran on 368 of the die's 1,836 windows and found 4 markers of ``M5.S.1`` (24 nm spacing on M5) at (168.46 to 169.43, 537.80) um, on the north edge at the spine's centre, where the ``core_clk`` and ``core_rst_n`` pins stand on M5. The levels check is open because the partition's own run is. The run was recorded: ``runs/signoff.csv`` has its ``txg_top`` row (power 307.5 mW, wire length 923,460 um). Its verdict: ``SIGNOFF FAIL txg_top (not signed off)``, where most of the failed checks failed only on the pending rows that this record removes.
