@@ -22,7 +22,7 @@ flat_sta = mkdir -p $(@D) && flock $(FLAT_BUILD)/sta.lock env FLAT_MODE=$(word 1
   FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_THREADS=$(FLAT_THREADS) FLAT_REPORTS=$(@D) $(3) \
   sta -no_init -exit $(1) > $(@D)/sta.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/sta.log; exit 1; }
 
-.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad flat-inputs
+.PHONY: flat-timing flat-timing-bad flat-timing-bad-parasitics clock-report clock-report-bad flat-inputs
 
 # Sessions run again whenever the input folders or the development switch change.
 flat-inputs:
@@ -63,6 +63,35 @@ flat-timing-bad: $(FLAT_BUILD)/timing_bad/func/SS/figures.txt
 	echo "flat-timing-bad: fails as it must, worst setup path from $$start"; \
 	head -n 1 $(FLAT_BUILD)/timing_bad/func/SS/annotated.txt; \
 	grep "^check func/SS setup" $$summary
+
+# The top's SS parasitics without one net that cells read. The check must fail
+# on parasitics and name that net as the only driver with loads left out.
+FLAT_BAD_TOP := $(FLAT_BUILD)/bad_parasitics/txg_top
+
+$(FLAT_BAD_TOP)/parasitics/SS.spef: $(FLAT_TOP_OUT)/parasitics/SS.spef tests/flat_timing/drop_net.py
+	mkdir -p $(@D)
+	ln -sfn $(abspath $(FLAT_TOP_OUT))/layout $(FLAT_BAD_TOP)/layout
+	python3 tests/flat_timing/drop_net.py --spef $< --output $@.new --record $(FLAT_BAD_TOP)/dropped_net.txt
+	mv $@.new $@
+
+$(FLAT_BUILD)/timing_bad_parasitics/func/SS/figures.txt: tests/flat_timing/flat_timing.tcl \
+    $(FLAT_BAD_TOP)/parasitics/SS.spef $(FLAT_INPUTS)
+	$(call flat_sta,tests/flat_timing/flat_timing.tcl,func/SS,FLAT_TOP=$(FLAT_BAD_TOP))
+
+flat-timing-bad-parasitics: $(FLAT_BUILD)/timing_bad_parasitics/func/SS/figures.txt
+	@if python3 tests/flat_timing/summary.py --reports $(FLAT_BUILD)/timing_bad_parasitics --sessions func/SS \
+	  --output $(FLAT_BUILD)/flat_timing_bad_parasitics.txt > /dev/null; then \
+	  echo "flat-timing-bad-parasitics: FAIL, the check passed a SPEF without a loaded net"; exit 1; fi
+	@summary=$(FLAT_BUILD)/flat_timing_bad_parasitics.txt; net=$$(cat $(FLAT_BAD_TOP)/dropped_net.txt); \
+	if grep -q "^check .* \(files\|sections\) FAIL" $$summary; then \
+	  echo "flat-timing-bad-parasitics: FAIL, a file or section is missing"; exit 1; \
+	elif ! grep -q "^check func/SS parasitics FAIL 1 unannotated and 0 partially" $$summary; then \
+	  echo "flat-timing-bad-parasitics: FAIL, parasitics did not fail on exactly one loaded driver"; exit 1; \
+	elif ! grep -qF " nets $$net (driver " $$summary; then \
+	  echo "flat-timing-bad-parasitics: FAIL, the check does not name the dropped net $$net"; exit 1; \
+	fi; \
+	echo "flat-timing-bad-parasitics: fails as it must, on net $$net"; \
+	grep "^check func/SS parasitics" $$summary
 
 # Clock report
 $(FLAT_BUILD)/clock/flat/%/clock.txt: tests/clock_report/measure.tcl $(FLAT_INPUTS)

@@ -9,6 +9,8 @@ set figures [open $reports/figures.txt w]
 puts $figures "session $mode $corner"
 puts $figures "parasitics $parasitics"
 puts $figures "development $development"
+
+# Parasitics
 set annotation [open $reports/annotation.rpt]
 set text [read $annotation]
 close $annotation
@@ -17,6 +19,59 @@ foreach kind {unannotated partial} pattern {{Found (\d+) unannotated drivers} {F
   regexp $pattern $text -> count
   puts $figures "annotation $kind $count"
 }
+
+# An unannotated driver whose net has no load, such as a clock tree's dummy
+# load or an unread input port, changes no delay, so it is counted apart. A
+# name that does not resolve to a pin is kept as a miss. Without SPEF every
+# driver is unannotated and nothing is judged.
+set listing [split $text \n]
+if {$parasitics ne "extracted"} {
+  set listing {}
+}
+set section ""
+set drivers {}
+foreach line $listing {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[string match Found* $line]} {
+    set section ""
+  } elseif {$section ne "" && [string trim $line] ne ""} {
+    lappend drivers [string trim $line]
+  }
+}
+set loadless 0
+set loadless_ports 0
+foreach name $drivers {
+  set pin [sta::find_pin $name]
+  set net NULL
+  if {$pin ne "NULL"} {
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin term] ne "NULL"} {
+      set net [[$pin term] net]
+    }
+  }
+  set loads 0
+  if {$net ne "NULL"} {
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {([$other is_leaf] || [$other is_top_level_port]) && [$other is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+  }
+  if {$pin ne "NULL" && $loads == 0} {
+    incr loadless
+    if {[$pin is_top_level_port]} {
+      incr loadless_ports
+    }
+  } else {
+    puts $figures "unannotated $name [expr {$net eq "NULL" ? "unresolved" : [get_full_name $net]}]"
+  }
+}
+puts $figures "annotation loadless $loadless"
+puts $figures "annotation loadless_ports $loadless_ports"
 
 # Registers that the top's port budgets count from
 foreach key [lsort [array names ::clock_arrival::chosen]] {

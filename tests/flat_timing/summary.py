@@ -61,13 +61,23 @@ for session_name in arguments.sessions:
     # Parasitics
     parasitics = fields["parasitics"][0]
     development |= fields["development"] != ["0"] or parasitics != "extracted"
-    unannotated = {row[1]: int(row[2]) for row in rows if row[0] == "annotation"}
+    annotation = {row[1]: int(row[2]) for row in rows if row[0] == "annotation"}
+    misses = [f"{row[2]} (driver {row[1]})" for row in rows if row[0] == "unannotated"]
+    loaded = annotation.get("unannotated", -1) - annotation.get("loadless", 0)
     lines.append(f"parasitics {session} {parasitics}")
     if parasitics != "extracted":
         lines.append(f"note {session} parasitics not judged: a development run without SPEF")
     else:
-        check(session, "parasitics", unannotated.get("unannotated") == 0 and unannotated.get("partial") == 0,
-              f"{unannotated.get('unannotated')} unannotated and {unannotated.get('partial')} partially annotated drivers")
+        lines.append(f"figure {session} loadless_drivers {annotation.get('loadless')}")
+        lines.append(f"figure {session} loadless_ports {annotation.get('loadless_ports')}")
+        for miss in misses:
+            lines.append(f"unannotated {session} {miss}")
+        detail = (f"{loaded} unannotated and {annotation.get('partial')} partially annotated drivers with loads, "
+                  f"{annotation.get('loadless')} load-less drivers skipped ({annotation.get('loadless_ports')} ports)")
+        if misses:
+            detail += ", nets " + ", ".join(misses[:4]) + (f" and {len(misses) - 4} more" if len(misses) > 4 else "")
+        passed = "loadless" in annotation and loaded == len(misses) == 0 and annotation.get("partial") == 0
+        check(session, "parasitics", passed, detail)
 
     # Port budget references
     references = [row[1:3] for row in rows if row[0] == "reference"]
