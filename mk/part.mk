@@ -88,17 +88,17 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
 # Timing ECO on the routed database, with its parasitics from a session of
-# their own: repairs and placement (eco_placed.odb), then the route of every
-# net (eco.odb). Its route is clean, but it leaves slew and setup worse than
-# the detailed route (run 9), so the final stage still starts from the
-# detailed route.
+# their own: clock splits, repairs and hold cells (eco_placed.odb), then the
+# route of every net (eco.odb). Its last run (run 11) left setup, hold and
+# slew worse than the detailed route, so the final stage still starts from
+# the detailed route.
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
-$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) flow/common/platform.tcl))
+$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/common/eco_repair.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) flow/common/platform.tcl))
 $(PART_BUILD)/eco_placed.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco.log)
-$(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
+$(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco_route.log)
 

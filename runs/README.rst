@@ -138,5 +138,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      -
      - "the top routed to GDS and its first whole sign-off run"
+   * - 11
+     - ``txg_part``, second ECO round (not used)
+     - ECO, route of every net, whole sign-off
+     - -186.1
+     - -6,948
+     - -29.2 at FF
+     - 0
+     - 0
+     - 7,780.5
+     - "timing ECOs at both levels and the top's grid"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 10, drawn by ``flow/top/image.tcl``).

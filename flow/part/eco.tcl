@@ -1,10 +1,12 @@
 # txg_part timing ECO on the routed database, first part: clock leaves split
 # where their pins' slew is high, then slew, setup at SS and hold at SS and FF
-# repaired on extracted parasitics. Every net then loses its wire and gets a
-# new global route; flow/part/eco_route.tcl routes them in detail.
+# repaired on extracted parasitics, hold with delay cells at the load pins.
+# Every net then loses its wire and gets a new global route;
+# flow/part/eco_route.tcl routes them in detail.
 source [file dirname [info script]]/../common/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/eco_repair.tcl
 set_thread_count 8
 
 # The flow's other stages repair at SS alone, where hold is easiest.
@@ -19,9 +21,6 @@ read_db build/part/detail_route.odb
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }
-# The hold-buffer cells (HB1xp67 to HB4xp67) fall under the fractional-drive
-# ban; hold repair may use them, since one gives the delay of several buffers.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set ::clock_tree_built 1
 read_sdc constraints/txg_part_func.sdc
 set_propagated_clock [all_clocks]
@@ -50,15 +49,6 @@ set block [ord::get_db_block]
 # sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here) are
 # split in two by place: a second buffer of the same kind, driven from the
 # same net as the first, takes the group of sinks farther from it.
-proc sink_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
 proc split_clock_net {block net} {
   set driver ""
   set sinks {}
@@ -74,12 +64,12 @@ proc split_clock_net {block net} {
   }
   set driver_inst [$driver getInst]
   set input_net [[$driver_inst findITerm A] getNet]
-  lassign [sink_xy $driver] dx dy
+  lassign [iterm_xy $driver] dx dy
   # Two groups by place: seeds at the sink nearest to the driver and the one
   # farthest from it, then four rounds of nearest-centre assignment.
   set points {}
   foreach iterm $sinks {
-    lappend points [concat $iterm [sink_xy $iterm]]
+    lappend points [concat $iterm [iterm_xy $iterm]]
   }
   set sorted [lsort -real -index 0 [lmap p $points {
     list [expr {abs([lindex $p 1] - $dx) + abs([lindex $p 2] - $dy)}] $p}]]
@@ -178,9 +168,12 @@ close $split_report
 puts "ECO: [dict size $split_nets] clock leaves split"
 global_connect
 
+# Setup is repaired by sizing, threshold and pin swaps alone, which keep
+# every net's extracted wire; new nets would have none.
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_eco_timing "after slew and setup repair" a
+fix_hold_at_loads -margin 8 -report build/part/reports/eco_hold_fix.txt
 detailed_placement
 check_placement -verbose
 
@@ -190,14 +183,7 @@ report_eco_timing "after the ECO's repairs, before routing" a
 # stage's settings: the global router, started incrementally on the routed
 # database, had not finished after 55 minutes, where a whole global route of
 # the partition takes under five (run 9).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO: $rerouted nets to route again"
+puts "ECO: [destroy_signal_wires $block] nets to route again"
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_iterations 50 -congestion_report_file build/part/reports/eco_congestion.rpt \
   -allow_congestion -verbose

@@ -1,69 +1,13 @@
 # txg_part timing ECO, second part: detailed routing of the nets that the
-# ECO left without wires. A router that starts from a routed database can
-# stop with DRT-1231 (a pin without an access point) on a net that it was not
-# asked to route. The nets on that pin's instance and its neighbours within
-# 2 um then lose their wires too, and the router runs again, at most four
-# times in all.
+# ECO left without wires
 source [file dirname [info script]]/../common/open.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 source [file dirname [info script]]/settings.tcl
 set_thread_count 8
 read_db build/part/eco_placed.odb
 source [file dirname [info script]]/layers.tcl
 
-set block [ord::get_db_block]
-set log_file build/part/eco_route.log
-proc clear_around {block pin_name} {
-  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO route: instance $inst_name of pin $pin_name not found"
-  }
-  set box [$inst getBBox]
-  set reach [ord::microns_to_dbu 2.0]
-  set cleared 0
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach
-        || [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  return $cleared
-}
-
-set attempt 1
-while {1} {
-  set failed [catch {
-    detailed_route -output_drc build/part/reports/eco_route_drc.rpt -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  # The pin is named in the router's own message, in this session's log.
-  set pin ""
-  regexp {Pin (\S+) does not have access point} $message -> pin
-  set log [open $log_file]
-  foreach line [split [read $log] "\n"] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-  }
-  close $log
-  if {$pin eq "" || $attempt >= 4} {
-    error "ECO route: attempt $attempt stopped: $message"
-  }
-  set cleared [clear_around $block $pin]
-  puts "ECO route: attempt $attempt stopped on DRT-1231 at $pin; $cleared wires around it destroyed"
-  incr attempt
-}
+set attempt [route_eco [ord::get_db_block] build/part/eco_route.log build/part/reports/eco_route_drc.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route: $attempt attempts, $violations violations left"
 set report [open build/part/reports/eco_route.txt w]

@@ -1,0 +1,128 @@
+# ECO repairs on extracted parasitics: hold cells at the load pins, and wires
+# taken off for a new route
+
+# An instance pin's place, or its cell's centre where the pin has no shape
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The resizer's hold repair puts its delay cell where one cell serves many
+# endpoints, so the cell then drives the old net's wire, which has no
+# parasitics in an ECO. The weak hold cells (HBnxp67) read fast there and
+# were slow in the next extraction (run 9). Here each delay cell stands beside
+# the one pin that it drives, so its output net is short and every other net
+# keeps its extracted wire. The pin is the one nearest the endpoint on the
+# worst hold path whose input slew is at most max_slew and whose setup slack
+# covers the added delay at the slow corner, taken as setup_ratio times the
+# hold shortfall plus setup_reserve. The slew bound matters: the new cell's
+# input takes the old wire's slew, and a hold cell at the end of a long wire
+# came out up to 240 ps slow at SS (run 11).
+proc fix_hold_at_loads {args} {
+  array set option {
+    -margin 8 -cell HB2xp67_ASAP7_75t_L -rounds 6 -paths 4000
+    -setup_ratio 3.0 -setup_reserve 15 -max_slew 60 -report ""
+  }
+  array set option $args
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $option(-cell)]
+  if {$master eq "NULL"} {
+    error "hold fix: no cell $option(-cell)"
+  }
+  set total 0
+  set report ""
+  if {$option(-report) ne ""} {
+    set report [open $option(-report) w]
+  }
+
+  for {set round 1} {$round <= $option(-rounds)} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count $option(-paths) \
+      -endpoint_path_count 1 -slack_max $option(-margin)]
+    # Path objects do not outlive the next timing query, so each path's
+    # shortfall and pins are taken first.
+    set shortfalls {}
+    foreach path $paths {
+      lappend shortfalls [list [expr {$option(-margin) - 1e12 * [$path slack]}] [[$path path] pins]]
+    }
+    set chosen_pins [dict create]
+    set blocked 0
+    foreach shortfall $shortfalls {
+      lassign $shortfall need pins
+      set chosen ""
+      # The path's pins run from the endpoint back to the launching clock.
+      # The data path ends at the launching register's clock pin or at the
+      # first pin on a clock net, such as a hardened block's clock pin.
+      foreach pin $pins {
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin is_hierarchical]} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[get_property $pin is_register_clock] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+          break
+        }
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        # A pin at the end of a long wire is passed over: the cell's input
+        # takes the wire's slew, which the old net's parasitics don't give
+        # it, and the hold cells slow down sharply with input slew.
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew > $option(-max_slew)} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup >= $option(-setup_ratio) * $need + $option(-setup_reserve)} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        incr blocked
+        continue
+      }
+      dict set chosen_pins [get_full_name $chosen] $chosen
+    }
+    if {[dict size $chosen_pins] == 0} {
+      break
+    }
+
+    # One cell a pin a round, at the pin's own place
+    set inserted 0
+    dict for {name pin} $chosen_pins {
+      lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set cell_name hold_fix_${round}_$inserted
+      insert_buffer -buffer_cell $option(-cell) -load_pins $pin -location $location \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      incr inserted
+    }
+    incr total $inserted
+    set message "hold fix round $round: [llength $shortfalls] endpoints under [set option(-margin)] ps,\
+      $inserted cells, $blocked endpoints without a pin that has the setup slack"
+    puts $message
+    if {$report ne ""} {
+      puts $report $message
+    }
+  }
+  if {$report ne ""} {
+    close $report
+  }
+  return $total
+}
+
+# Every signal and clock net loses its wire, for a new global route
+proc destroy_signal_wires {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
