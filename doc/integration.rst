@@ -109,7 +109,7 @@ There are 44 chains, each of at most 1,200 flops. Chain ``8p+k`` is chain ``k`` 
 Power
 -----
 
-The block has one supply, VDD and VSS. Its grid ends in M8 and M9 straps at a 25 um pitch, alternating between the rails, so each rail has an M9 strap every 50 um. The M9 straps are the block's supply pins and must be fed from the bumps at the chip's pitch of about 50 um for each rail. The block uses M1 to M7 for signals and M8 and M9 for power, so the chip routes around it.
+The block has one supply, VDD and VSS. Its grid ends in M9 straps 2 um wide, with a strap of each rail every 25 um, half the bump pitch (VDD at x = 22.884 + 25k um, VSS at x = 10.384 + 25k um). M8 below them is power only, with 2 um straps at a 10 um pitch for each rail. The M9 straps are the block's supply pins and must be fed from the bumps at the chip's pitch of about 50 um for each rail. The block uses M1 to M7 for signals and M8 and M9 for power, so the chip routes around it.
 
 Inside the block the static drop is held to 3% on each rail, with 1% in each partition and 2% at the top, assuming 3.5 mW for each SRAM (112 mW for the 32). The drop above M9 belongs to the chip. The power of the logic comes from the workload's activity and is reported with the sign-off results.
 

@@ -439,7 +439,7 @@ The static drop is at most 3% on each rail, shared between the levels because th
      - Rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch over the whole outline, the bands and SRAMs included. The M6 straps are the supply pins. M5 straps that cross an SRAM drop onto its M4 supply pins.
    * - ``txg_top``
      - 2% (about 14 mV)
-     - The spine's rails and straps as in the partition. M7 straps at 10.8 um land on the partitions' M6, and M8 and M9 straps at 25 um (50 um for each rail) lie under the bumps, at the chip's pitch of about 50 um.
+     - The spine's rails and straps as in the partition. M7 straps in VDD and VSS pairs at 10.8 um land on the partitions' M6. M8 carries no signals and has 2 um straps at 10 um for each rail. M9 has 2 um straps at 25 um for each rail, half the chip's bump pitch of about 50 um, so every bump has a strap under it. With M7 spread evenly and M8 like M9, the drop was 8.0% on VDD (record "Run 11: timing ECOs at both levels and the top's grid").
 
 Each SRAM counts 3.5 mW, which is 28 mW for a partition and 112 mW for the block. The cells' power comes from the workload's activity and is measured in runs.
 

@@ -30,7 +30,7 @@ top_stage = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(call TOP_TIME,$(TOP_BUILD
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
-  top-cts top-global-route top-detail-route top-final top-gds top
+  top-cts top-global-route top-detail-route top-eco top-eco-route top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -42,6 +42,8 @@ top-place: $(TOP_BUILD)/place/txg_top.odb $(TOP_BUILD)/place/txg_top.png
 top-cts: $(TOP_BUILD)/cts/txg_top.odb
 top-global-route: $(TOP_BUILD)/global_route/txg_top.odb
 top-detail-route: $(TOP_BUILD)/detail_route/txg_top.odb
+top-eco: $(TOP_BUILD)/eco/txg_top.odb
+top-eco-route: $(TOP_BUILD)/eco_route/txg_top.odb
 top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
 top-gds: $(TOP_BUILD)/final/txg_top.gds
 top: top-final top-gds
@@ -119,7 +121,17 @@ $(eval $(call top_openroad_stage,cts,$(TOP_BUILD)/place/txg_top.odb,flow/top/cor
 $(eval $(call top_openroad_stage,global_route,$(TOP_BUILD)/cts/txg_top.odb,flow/top/corners.tcl \
   flow/top/fences.tcl flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
 $(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.odb,flow/top/corners.tcl))
-$(eval $(call top_openroad_stage,final,$(TOP_BUILD)/detail_route/txg_top.odb,flow/top/corners.tcl \
+
+# Timing ECO on the routed database, with its parasitics from a session of
+# their own: pins, clocks and repairs with a new global route (eco), then the
+# detailed route of every net (eco_route)
+$(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_SUMS)/extract.sum
+	$(call top_stage,extract)
+$(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
+  flow/top/corners.tcl flow/top/fences.tcl flow/top/pdn.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
+$(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl))
+$(eval $(call top_openroad_stage,final,$(TOP_BUILD)/eco_route/txg_top.odb,flow/top/corners.tcl \
   flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
 
 # Pictures of the placed and the final top

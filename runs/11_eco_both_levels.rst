@@ -55,3 +55,64 @@ Every net was routed again (72 minutes on 8 threads, no marker). Its whole sign-
 
 The worst setup path shows the cause: ``host_rd_tag[0]`` reaches ``stored_tag[0]`` through a hold buffer that drives 37 fF of wire, and the first ``HB2xp67`` after that wire takes 243 ps at SS with 230 ps of input slew. The new cell's input pin has no node in the old net's parasitics, so in the ECO session it saw the driver's slew and not the wire's. The procedure now passes over pins whose slew is above 60 ps. The second cause is the new route itself, which is 4% longer and leaves the write select nets with up to 812 ps of slew. This ECO ran before the slew bound was added. The partition's final stage still starts from the detailed route, and its views and GDS are run 7's.
 
+Top ECO
+-------
+
+``make top-eco`` starts from run 10's detailed route and its own extraction (``flow/top/extract.tcl``), with run 7's partition views, which the partition's final stage rebuilds unchanged. In order:
+
+- The instances take the current partition abstract, so a partition that was routed again brings its new M6 obstructions with it.
+- ``core_clk`` and ``core_rst_n`` move 12 nm east onto M5 tracks (168.492 and 169.452 um). Off the track grid their routed wires stood 12 nm from the pin shapes, which gave run 10's four ``M5.S.1`` markers.
+- Port registers of ``core_clk`` clocked more than 42 ps ahead of their mean at SS get a ``BUFx4`` of their own on their leaf: 15 leaves, against 57 registers over sign-off's 47 ps in run 10.
+- ``repair_design``, then setup repair by sizing alone (56 cells resized).
+- Long wires: 1,295 nets with up to four loads, at least 110 um long and at least 300 ps of extracted slew, get a ``BUFx4`` every 110 um. They are mostly the read data and configuration nets that run along the spine to the far partitions' pins, where ``repair_design``'s estimate stays within the limit but extraction gives up to 1.27 ns.
+- Hold cells at the load pins with a 10 ps margin: 3,306 ``HB2xp67`` in six rounds. 25 endpoints have no pin with low slew and enough setup slack and keep their miss.
+- Every wire is taken off, and the grid is built again from ``flow/top/pdn.tcl`` with its new M7 to M9 straps (below), then a new global route.
+
+On the extracted parasitics, with the new cells unannotated (``build/top/eco/eco_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+   * - Before the ECO
+     - -68.6
+     - +3.8 / -41.6
+   * - Port registers' clocks
+     - -68.6
+     - -1.3 / -48.3
+   * - Slew and setup repair, long wires
+     - -45.3
+     - -1.3 / -48.7
+   * - Hold cells
+     - -45.3
+     - +2.1 / -19.4
+
+The worst setup path is ``scan_in[26]`` into ``u_part3``, the scan ports' functional budget of a fifth of the period.
+
+Power grid
+----------
+
+Run 10's drop (8.04% on VDD and 5.91% on VSS against 2%) was analysed again in OpenROAD's own solver on a copy of the final database, with the bump points of ``[power]`` and run 10's power, which reproduced sign-off's figures. Only the straps above M6 were changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid above M6
+     - VDD drop
+     - VSS drop
+   * - Run 10: M7 0.544 um at 10.8 um, 4.9 um between the rails; M8 and M9 1.6 um at 25 um
+     - 8.04%
+     - 5.91%
+   * - M8 2 um at 10 um for each rail
+     - 1.75%
+     - 2.54%
+   * - As above, M9 2 um
+     - 1.59%
+     - 2.38%
+   * - As above, each VSS strap on M7 0.608 um from its VDD strap
+     - 1.54%
+     - 1.70%
+
+The last row is the grid of ``flow/top/pdn.tcl`` now. M8 and M9 carry no signals, and the M7 straps keep their number and width, so the top's M7 tracks are unchanged in number. The M9 straps' centres move 0.2 um east with their new width, and the bump points in ``signoff/txg_top.toml`` move with them.

@@ -139,31 +139,31 @@ reason = "rlast is accepted and not used, because each partition counts the beat
 
 # Bumps at the chip's pitch of 50 um for each rail, the VSS rows staggered
 # 25 um from the VDD rows. Each bump is one point on its rail's M9 strap
-# (the grid's VDD straps lie at x = 22.684 + 25k um, its VSS straps at 10.184 + 25k um,
+# (the grid's VDD straps lie at x = 22.884 + 25k um, its VSS straps at 10.384 + 25k um,
 # across a die of 336.96 um).
 [power]
 sources.VDD = [
-  ["M9", 22.684, 25.0], ["M9", 72.684, 25.0], ["M9", 122.684, 25.0], ["M9", 172.684, 25.0], ["M9", 222.684, 25.0], ["M9", 272.684, 25.0], ["M9", 322.684, 25.0],
-  ["M9", 22.684, 75.0], ["M9", 72.684, 75.0], ["M9", 122.684, 75.0], ["M9", 172.684, 75.0], ["M9", 222.684, 75.0], ["M9", 272.684, 75.0], ["M9", 322.684, 75.0],
-  ["M9", 22.684, 125.0], ["M9", 72.684, 125.0], ["M9", 122.684, 125.0], ["M9", 172.684, 125.0], ["M9", 222.684, 125.0], ["M9", 272.684, 125.0], ["M9", 322.684, 125.0],
-  ["M9", 22.684, 175.0], ["M9", 72.684, 175.0], ["M9", 122.684, 175.0], ["M9", 172.684, 175.0], ["M9", 222.684, 175.0], ["M9", 272.684, 175.0], ["M9", 322.684, 175.0],
-  ["M9", 22.684, 225.0], ["M9", 72.684, 225.0], ["M9", 122.684, 225.0], ["M9", 172.684, 225.0], ["M9", 222.684, 225.0], ["M9", 272.684, 225.0], ["M9", 322.684, 225.0],
-  ["M9", 22.684, 275.0], ["M9", 72.684, 275.0], ["M9", 122.684, 275.0], ["M9", 172.684, 275.0], ["M9", 222.684, 275.0], ["M9", 272.684, 275.0], ["M9", 322.684, 275.0],
-  ["M9", 22.684, 325.0], ["M9", 72.684, 325.0], ["M9", 122.684, 325.0], ["M9", 172.684, 325.0], ["M9", 222.684, 325.0], ["M9", 272.684, 325.0], ["M9", 322.684, 325.0],
-  ["M9", 22.684, 375.0], ["M9", 72.684, 375.0], ["M9", 122.684, 375.0], ["M9", 172.684, 375.0], ["M9", 222.684, 375.0], ["M9", 272.684, 375.0], ["M9", 322.684, 375.0],
-  ["M9", 22.684, 425.0], ["M9", 72.684, 425.0], ["M9", 122.684, 425.0], ["M9", 172.684, 425.0], ["M9", 222.684, 425.0], ["M9", 272.684, 425.0], ["M9", 322.684, 425.0],
-  ["M9", 22.684, 475.0], ["M9", 72.684, 475.0], ["M9", 122.684, 475.0], ["M9", 172.684, 475.0], ["M9", 222.684, 475.0], ["M9", 272.684, 475.0], ["M9", 322.684, 475.0],
-  ["M9", 22.684, 525.0], ["M9", 72.684, 525.0], ["M9", 122.684, 525.0], ["M9", 172.684, 525.0], ["M9", 222.684, 525.0], ["M9", 272.684, 525.0], ["M9", 322.684, 525.0],
+  ["M9", 22.884, 25.0], ["M9", 72.884, 25.0], ["M9", 122.884, 25.0], ["M9", 172.884, 25.0], ["M9", 222.884, 25.0], ["M9", 272.884, 25.0], ["M9", 322.884, 25.0],
+  ["M9", 22.884, 75.0], ["M9", 72.884, 75.0], ["M9", 122.884, 75.0], ["M9", 172.884, 75.0], ["M9", 222.884, 75.0], ["M9", 272.884, 75.0], ["M9", 322.884, 75.0],
+  ["M9", 22.884, 125.0], ["M9", 72.884, 125.0], ["M9", 122.884, 125.0], ["M9", 172.884, 125.0], ["M9", 222.884, 125.0], ["M9", 272.884, 125.0], ["M9", 322.884, 125.0],
+  ["M9", 22.884, 175.0], ["M9", 72.884, 175.0], ["M9", 122.884, 175.0], ["M9", 172.884, 175.0], ["M9", 222.884, 175.0], ["M9", 272.884, 175.0], ["M9", 322.884, 175.0],
+  ["M9", 22.884, 225.0], ["M9", 72.884, 225.0], ["M9", 122.884, 225.0], ["M9", 172.884, 225.0], ["M9", 222.884, 225.0], ["M9", 272.884, 225.0], ["M9", 322.884, 225.0],
+  ["M9", 22.884, 275.0], ["M9", 72.884, 275.0], ["M9", 122.884, 275.0], ["M9", 172.884, 275.0], ["M9", 222.884, 275.0], ["M9", 272.884, 275.0], ["M9", 322.884, 275.0],
+  ["M9", 22.884, 325.0], ["M9", 72.884, 325.0], ["M9", 122.884, 325.0], ["M9", 172.884, 325.0], ["M9", 222.884, 325.0], ["M9", 272.884, 325.0], ["M9", 322.884, 325.0],
+  ["M9", 22.884, 375.0], ["M9", 72.884, 375.0], ["M9", 122.884, 375.0], ["M9", 172.884, 375.0], ["M9", 222.884, 375.0], ["M9", 272.884, 375.0], ["M9", 322.884, 375.0],
+  ["M9", 22.884, 425.0], ["M9", 72.884, 425.0], ["M9", 122.884, 425.0], ["M9", 172.884, 425.0], ["M9", 222.884, 425.0], ["M9", 272.884, 425.0], ["M9", 322.884, 425.0],
+  ["M9", 22.884, 475.0], ["M9", 72.884, 475.0], ["M9", 122.884, 475.0], ["M9", 172.884, 475.0], ["M9", 222.884, 475.0], ["M9", 272.884, 475.0], ["M9", 322.884, 475.0],
+  ["M9", 22.884, 525.0], ["M9", 72.884, 525.0], ["M9", 122.884, 525.0], ["M9", 172.884, 525.0], ["M9", 222.884, 525.0], ["M9", 272.884, 525.0], ["M9", 322.884, 525.0],
 ]
 sources.VSS = [
-  ["M9", 10.184, 50.0], ["M9", 60.184, 50.0], ["M9", 110.184, 50.0], ["M9", 160.184, 50.0], ["M9", 210.184, 50.0], ["M9", 260.184, 50.0], ["M9", 310.184, 50.0],
-  ["M9", 10.184, 100.0], ["M9", 60.184, 100.0], ["M9", 110.184, 100.0], ["M9", 160.184, 100.0], ["M9", 210.184, 100.0], ["M9", 260.184, 100.0], ["M9", 310.184, 100.0],
-  ["M9", 10.184, 150.0], ["M9", 60.184, 150.0], ["M9", 110.184, 150.0], ["M9", 160.184, 150.0], ["M9", 210.184, 150.0], ["M9", 260.184, 150.0], ["M9", 310.184, 150.0],
-  ["M9", 10.184, 200.0], ["M9", 60.184, 200.0], ["M9", 110.184, 200.0], ["M9", 160.184, 200.0], ["M9", 210.184, 200.0], ["M9", 260.184, 200.0], ["M9", 310.184, 200.0],
-  ["M9", 10.184, 250.0], ["M9", 60.184, 250.0], ["M9", 110.184, 250.0], ["M9", 160.184, 250.0], ["M9", 210.184, 250.0], ["M9", 260.184, 250.0], ["M9", 310.184, 250.0],
-  ["M9", 10.184, 300.0], ["M9", 60.184, 300.0], ["M9", 110.184, 300.0], ["M9", 160.184, 300.0], ["M9", 210.184, 300.0], ["M9", 260.184, 300.0], ["M9", 310.184, 300.0],
-  ["M9", 10.184, 350.0], ["M9", 60.184, 350.0], ["M9", 110.184, 350.0], ["M9", 160.184, 350.0], ["M9", 210.184, 350.0], ["M9", 260.184, 350.0], ["M9", 310.184, 350.0],
-  ["M9", 10.184, 400.0], ["M9", 60.184, 400.0], ["M9", 110.184, 400.0], ["M9", 160.184, 400.0], ["M9", 210.184, 400.0], ["M9", 260.184, 400.0], ["M9", 310.184, 400.0],
-  ["M9", 10.184, 450.0], ["M9", 60.184, 450.0], ["M9", 110.184, 450.0], ["M9", 160.184, 450.0], ["M9", 210.184, 450.0], ["M9", 260.184, 450.0], ["M9", 310.184, 450.0],
-  ["M9", 10.184, 500.0], ["M9", 60.184, 500.0], ["M9", 110.184, 500.0], ["M9", 160.184, 500.0], ["M9", 210.184, 500.0], ["M9", 260.184, 500.0], ["M9", 310.184, 500.0],
+  ["M9", 10.384, 50.0], ["M9", 60.384, 50.0], ["M9", 110.384, 50.0], ["M9", 160.384, 50.0], ["M9", 210.384, 50.0], ["M9", 260.384, 50.0], ["M9", 310.384, 50.0],
+  ["M9", 10.384, 100.0], ["M9", 60.384, 100.0], ["M9", 110.384, 100.0], ["M9", 160.384, 100.0], ["M9", 210.384, 100.0], ["M9", 260.384, 100.0], ["M9", 310.384, 100.0],
+  ["M9", 10.384, 150.0], ["M9", 60.384, 150.0], ["M9", 110.384, 150.0], ["M9", 160.384, 150.0], ["M9", 210.384, 150.0], ["M9", 260.384, 150.0], ["M9", 310.384, 150.0],
+  ["M9", 10.384, 200.0], ["M9", 60.384, 200.0], ["M9", 110.384, 200.0], ["M9", 160.384, 200.0], ["M9", 210.384, 200.0], ["M9", 260.384, 200.0], ["M9", 310.384, 200.0],
+  ["M9", 10.384, 250.0], ["M9", 60.384, 250.0], ["M9", 110.384, 250.0], ["M9", 160.384, 250.0], ["M9", 210.384, 250.0], ["M9", 260.384, 250.0], ["M9", 310.384, 250.0],
+  ["M9", 10.384, 300.0], ["M9", 60.384, 300.0], ["M9", 110.384, 300.0], ["M9", 160.384, 300.0], ["M9", 210.384, 300.0], ["M9", 260.384, 300.0], ["M9", 310.384, 300.0],
+  ["M9", 10.384, 350.0], ["M9", 60.384, 350.0], ["M9", 110.384, 350.0], ["M9", 160.384, 350.0], ["M9", 210.384, 350.0], ["M9", 260.384, 350.0], ["M9", 310.384, 350.0],
+  ["M9", 10.384, 400.0], ["M9", 60.384, 400.0], ["M9", 110.384, 400.0], ["M9", 160.384, 400.0], ["M9", 210.384, 400.0], ["M9", 260.384, 400.0], ["M9", 310.384, 400.0],
+  ["M9", 10.384, 450.0], ["M9", 60.384, 450.0], ["M9", 110.384, 450.0], ["M9", 160.384, 450.0], ["M9", 210.384, 450.0], ["M9", 260.384, 450.0], ["M9", 310.384, 450.0],
+  ["M9", 10.384, 500.0], ["M9", 60.384, 500.0], ["M9", 110.384, 500.0], ["M9", 160.384, 500.0], ["M9", 210.384, 500.0], ["M9", 260.384, 500.0], ["M9", 310.384, 500.0],
 ]

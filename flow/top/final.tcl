@@ -5,7 +5,7 @@ set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/final
 file mkdir $output_dir
 
-read_db $build_dir/detail_route/txg_top.odb
+read_db $build_dir/eco_route/txg_top.odb
 source $::env(FLOW_DIR)/top/stage_report.tcl
 source $::env(FLOW_DIR)/top/partition_latency.tcl
 

@@ -13,11 +13,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps cross the partitions and land on their M6 pins. M8 and M9 stand at
-# half the bump pitch (50 um a rail), so every bump has a strap under it.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# M7 straps cross the partitions and land on their M6 pins, each VSS strap
+# beside its VDD strap. M8 carries no signals, so it takes two fifths of its
+# area at a 10 um pitch. M9 stands at half the bump pitch (50 um a rail), so
+# every bump has a strap under it. With M7 at a 4.9 um spacing and M8 like
+# M9 (1.6 um at 25 um), the drop reached 8.0% on VDD and 5.9% on VSS (run 10).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 6.064 -starts_with GROUND
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.68 -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 5.0 -starts_with GROUND
 
 # Cut pitches keep the V6 and V8 arrays at the deck's spacing
 add_pdn_connect -grid top -layers {M1 M2}

@@ -1,0 +1,23 @@
+# txg_top timing ECO, second part: detailed routing of every net from the
+# ECO's global route
+source $::env(FLOW_DIR)/top/corners.tcl
+source $::env(FLOW_DIR)/common/eco_route.tcl
+# Eight threads, a fixed count, so that a run repeats exactly
+set_thread_count 8
+
+set build_dir $::env(TOP_BUILD)
+set output_dir $build_dir/eco_route
+file mkdir $output_dir
+
+read_db $build_dir/eco/txg_top.odb
+set_estimates
+
+set attempt [route_eco [ord::get_db_block] $output_dir/eco_route.log $output_dir/drc.rpt]
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $output_dir/antenna.rpt
+set report [open $output_dir/eco_route.rpt w]
+puts $report "attempts $attempt"
+puts $report "router violations $violations"
+close $report
+
+write_db $output_dir/txg_top.odb

@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. A timing ECO on its route (run 9) routes clean and fixes the clock slew, but leaves setup and slew much worse, so it is not used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, unlisted crossings and unlisted constant and unread ports; its insertion delay is over the limit. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. Two rounds of timing ECO on its route (runs 9 and 11) route clean and fix the clock slew, but leave setup and slew worse, so neither is used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, crossings and constant and unread ports not yet listed (now listed); its insertion delay is over the limit. The top's flow now has an ECO stage on its routed database (north pins, port registers' clocks, long wires, hold cells and a stronger grid above M6, run 11), whose figures are in that run's record; the top's figures below are run 10's. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew, setup and hold repaired at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew and setup repaired by sizing, hold cells at the load pins at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's timing ECO on its routed database and the route of every net after it), `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -69,12 +69,12 @@ The full list, with figures, is `signoff/pending`. In short:
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (record "Run 4: stream rate against the edge-6 bound").
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
 - The partition's whole sign-off run (runs 7 and 9, one layout) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement, macros and the record, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repaired hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; and one M2 spacing marker beside bank 1's SRAM.
-- The timing ECO (`make part-eco`, run 9) splits 47 clock nets by place, repairs slew, setup at SS and hold at SS and FF on extracted parasitics, and routes every net again (76 minutes, no marker). Its sign-off run clears clock slew and routing and brings port skew to 61 ps and FF hold to -27.0 ps, but fails setup by 477 ps on 229 endpoints and slew on 497 pins: hold repair put `HB4xp67` cells on loaded nets whose parasitics it did not have. The final stage therefore still starts from the detailed route; the next ECO round needs estimated parasitics for new nets.
+- The timing ECO (`make part-eco`) splits 47 clock nets by place, repairs slew and setup on extracted parasitics, puts hold cells in at SS and FF, and routes every net again (72 to 76 minutes, no marker). In run 9 the resizer placed the hold cells on loaded nets whose parasitics it did not have, and setup failed by 477 ps. In run 11 each hold cell stands beside the one pin that it drives, and setup is repaired by sizing alone: the sign-off run clears clock slew and routing and brings port skew to 59 ps, but setup fails by 186 ps (191 endpoints), FF hold by 29 ps and slew on 463 pins, from hold cells behind long wires and a route 4% longer. The final stage still starts from the detailed route.
 - The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register.
 - Insertion delay and skew miss flat (`make clock-report`, run 10): 778.5 ps and 173.3 ps at SS against 600 and 100. The latest pins are the spine's, which the top balances to the partitions' registers, and the partition's own tree takes about 317 ps against the plan's 250. Port clock latency, hold-buffer area (5.58%) and the SLVT share (8.31%) pass.
 - The top's detailed route on the 39.744 um spine did not converge (57,489 markers after its first pass, run 9): the fences, sized for 50% of their area in cells, held 67 to 71% after the tree, repair and global route, and the global router ran without the platform's capacity reduction, so it showed no overflow. With the spine at 53.568 um, fences sized for 45% and M2 to M5 reduced by 0.25, global route has no overflow and the detailed route converges to no marker in 19 passes (runs 9 and 10).
-- The top's whole sign-off run (run 10) passes equivalence, gate-level simulation, bench, power, grid, LVS (metal traced to pins), placement, macros, corners, parasitics and clock slew, and fails on setup and hold, 707 slew pins at SS, IR drop (8.04% on VDD, the worst inside `u_part1`, whose M6 grid is fed only from the top's M7 straps), port-register skew (59.6 ps against 47), 82 crossings without a `[[crossing]]` entry, and 36 constant outputs and 7 unread inputs without an `[[allow]]` entry. DRC finds 4 M5 spacing markers at the `core_clk` and `core_rst_n` pins on the north edge; routing (no marker) and mutants pass.
-- Flat timing (`make flat-timing`) runs on both levels' sign-off netlists and parasitics and fails: setup -168.8 ps at SS across the partition boundary (scan inputs and the spine's read-link registers into the partitions), hold misses at SS and FF, and a parasitics failure on 4,466 drivers. Those are the trees' 4,459 `clkload` dummy-load cells (3,552 of them inside the partitions), whose outputs drive nothing, and 7 unread input ports: the check counts drivers without loads, which is a fault of the check, not yet mended.
+- The top's whole sign-off run (run 10) passes equivalence, gate-level simulation, bench, power, grid, LVS (metal traced to pins), placement, macros, corners, parasitics and clock slew, and fails on setup and hold, 707 slew pins at SS, IR drop (8.04% on VDD, the worst inside `u_part1`, whose M6 grid is fed only from the top's M7 straps), port-register skew (59.6 ps against 47), 82 crossings without a `[[crossing]]` entry, and 36 constant outputs and 7 unread inputs without an `[[allow]]` entry. The crossings and ports are now listed with their reasons in `signoff/txg_top.toml`, and `signoff run --only crossings,structure` on run 10's layout passes both checks. DRC finds 4 M5 spacing markers at the `core_clk` and `core_rst_n` pins on the north edge; routing (no marker) and mutants pass.
+- Flat timing (`make flat-timing`) runs on both levels' sign-off netlists and parasitics and fails: setup -168.8 ps at SS across the partition boundary (scan inputs and the spine's read-link registers into the partitions) and hold misses at SS and FF. Its parasitics item passes and counts the 4,466 drivers that have no load (the trees' 4,459 `clkload` dummy-load cells and 7 unread input ports) apart. `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it does.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
