@@ -1,7 +1,7 @@
 Run 11: timing ECOs at both levels and the top's grid
 =====================================================
 
-Both levels' ECOs now repair on the extracted parasitics of the detailed route and then route every net again. The partition's second ECO round was routed and signed off and is not used; the top's ECO was built from the same procedure with its own fixes for the pins, the port registers' clocks, long wires and the power grid.
+Both levels' ECOs now repair on the extracted parasitics of the detailed route and then route every net again. The partition's second ECO round was routed and signed off and is not used; the top's ECO uses the same procedure, with its own fixes for the pins, the port registers' clocks and the power grid.
 
 Hold cells at the load pins
 ---------------------------
@@ -53,7 +53,7 @@ Every net was routed again (72 minutes on 8 threads, no marker). Its whole sign-
      - 487,175 um
      - 506,843 um
 
-The worst setup path shows the cause: ``host_rd_tag[0]`` reaches ``stored_tag[0]`` through a hold buffer that drives 37 fF of wire, and the first ``HB2xp67`` after that wire takes 243 ps at SS with 230 ps of input slew. The new cell's input pin has no node in the old net's parasitics, so in the ECO session it saw the driver's slew and not the wire's. The procedure now passes over pins whose slew is above 60 ps. The second cause is the new route itself, which is 4% longer and leaves the write select nets with up to 812 ps of slew. This ECO ran before the slew bound was added. The partition's final stage still starts from the detailed route, and its views and GDS are run 7's.
+The worst setup path shows the cause: ``host_rd_tag[0]`` reaches ``stored_tag[0]`` through a hold buffer that drives 37 fF of wire, and the first ``HB2xp67`` after that wire takes 243 ps at SS with 230 ps of input slew. The new cell's input pin has no node in the old net's parasitics, so in the ECO session it saw the driver's slew and not the wire's. The procedure now passes over pins whose slew is above 60 ps. The second cause is the new route itself, which is 4% longer and leaves the write select nets with up to 812 ps of slew. This ECO ran before the slew bound was added. With the bound, the same ECO before routing reads setup +4.5 ps and leaves 85 endpoints at up to -40.1 ps of hold, for which no pin on the path has both low slew and the setup slack (``build/part/eco_v3.log``); that version was not routed. The partition's final stage still starts from the detailed route, and its views and GDS are run 7's.
 
 Top ECO
 -------
@@ -63,8 +63,7 @@ Top ECO
 - The instances take the current partition abstract, so a partition that was routed again brings its new M6 obstructions with it.
 - ``core_clk`` and ``core_rst_n`` move 12 nm east onto M5 tracks (168.492 and 169.452 um). Off the track grid their routed wires stood 12 nm from the pin shapes, which gave run 10's four ``M5.S.1`` markers.
 - Port registers of ``core_clk`` clocked more than 42 ps ahead of their mean at SS get a ``BUFx4`` of their own on their leaf: 15 leaves, against 57 registers over sign-off's 47 ps in run 10.
-- ``repair_design``, then setup repair by sizing alone (56 cells resized).
-- Long wires: 1,295 nets with up to four loads, at least 110 um long and at least 300 ps of extracted slew, get a ``BUFx4`` every 110 um. They are mostly the read data and configuration nets that run along the spine to the far partitions' pins, where ``repair_design``'s estimate stays within the limit but extraction gives up to 1.27 ns.
+- ``repair_design`` (43 cells resized, 30 buffers), then setup repair by sizing alone (81 cells resized).
 - Hold cells at the load pins with a 10 ps margin: 3,306 ``HB2xp67`` in six rounds. 25 endpoints have no pin with low slew and enough setup slack and keep their miss.
 - Every wire is taken off, and the grid is built again from ``flow/top/pdn.tcl`` with its new M7 to M9 straps (below), then a new global route.
 
@@ -82,14 +81,16 @@ On the extracted parasitics, with the new cells unannotated (``build/top/eco/eco
    * - Port registers' clocks
      - -68.6
      - -1.3 / -48.3
-   * - Slew and setup repair, long wires
-     - -45.3
+   * - Slew and setup repair
+     - -54.5
      - -1.3 / -48.7
    * - Hold cells
-     - -45.3
+     - -54.5
      - +2.1 / -19.4
 
-The worst setup path is ``scan_in[26]`` into ``u_part3``, the scan ports' functional budget of a fifth of the period.
+The worst setup path is ``scan_in[26]`` into ``u_part3``, the scan ports' functional budget of a fifth of the period. Its wire from the north edge reaches the partition's pin with 1 ns of slew.
+
+A step that buffered long wires was tried and is not in the script. ``repair_design``'s estimate leaves the read data and configuration nets that run along the spine to the far partitions' pins within the slew limit, but extracted they reach up to 1.27 ns. A ``BUFx4`` every 110 um on each of the 1,295 such nets (up to four loads, at least 300 ps) took setup to -45.3 ps, but the new global route then needed more than 24 of its extra congestion passes at about 2 minutes each, against 5.6 minutes for the whole global route without them, and could not be routed in detail within this run.
 
 Power grid
 ----------
