@@ -90,7 +90,7 @@ On the extracted parasitics, with the new cells unannotated (``build/top/eco/eco
 
 The worst setup path is ``scan_in[26]`` into ``u_part3``, the scan ports' functional budget of a fifth of the period. Its wire from the north edge reaches the partition's pin with 1 ns of slew.
 
-A step that buffered long wires was tried and is not in the script. ``repair_design``'s estimate leaves the read data and configuration nets that run along the spine to the far partitions' pins within the slew limit, but extracted they reach up to 1.27 ns. A ``BUFx4`` every 110 um on each of the 1,295 such nets (up to four loads, at least 300 ps) took setup to -45.3 ps, but the new global route then needed more than 24 of its extra congestion passes at about 2 minutes each, against 5.6 minutes for the whole global route without them, and could not be routed in detail within this run.
+A step that buffered long wires was tried and is not in the script. ``repair_design``'s estimate leaves the read data and configuration nets that run along the spine to the far partitions' pins within the slew limit, but extracted they reach up to 1.27 ns. A ``BUFx4`` every 110 um on each of the 1,295 such nets (up to four loads, at least 300 ps) took setup to -45.3 ps, but the new global route then had not finished after 27 of its extra congestion passes (50 minutes), against 5.6 minutes for the whole global route without them, and could not be routed in detail within this run.
 
 Power grid
 ----------
