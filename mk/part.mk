@@ -95,7 +95,8 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
-$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/common/eco_repair.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) flow/common/platform.tcl))
+$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/common/eco_repair.tcl flow/common/clock_split.tcl flow/part/layers.tcl \
+  $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco_placed.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco.log)
 $(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
