@@ -23,8 +23,8 @@ TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_PART_LIB_FAST)
 TOP_PART_GDS := $(TOP_VIEWS)/txg_part.gds
 
 # One OpenROAD session of a stage: its script, log and run time in the stage's folder
-TOP_ENV := FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
-  PART_LIB=$(TOP_PART_LIB) PART_LIB_FAST=$(TOP_PART_LIB_FAST)
+TOP_ENV = FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
+  PART_LIB=$(TOP_PART_LIB) PART_LIB_FAST=$(TOP_PART_LIB_FAST) FINAL_FROM=$(TOP_FINAL_FROM)
 top_stage = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(call TOP_TIME,$(TOP_BUILD)/$(1)) \
   openroad -no_init -no_splash -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
@@ -131,8 +131,17 @@ $(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_S
 $(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
   flow/top/corners.tcl flow/top/fences.tcl flow/top/pdn.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
 $(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl))
-$(eval $(call top_openroad_stage,final,$(TOP_BUILD)/eco_route/txg_top.odb,flow/top/corners.tcl \
-  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
+# The final stage starts from the ECO's route; TOP_FINAL_FROM=detail_route
+# starts it from the routing stage's instead. The choice is kept in a file
+# of its own, so that a change of it reruns the stage.
+TOP_FINAL_FROM ?= eco_route
+$(TOP_SUMS)/final_from.txt: always
+	@mkdir -p $(dir $@)
+	@echo $(TOP_FINAL_FROM) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
+$(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \
+  flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC) $(TOP_SUMS)/final_from.txt))
 
 # Pictures of the placed and the final top
 $(eval $(call content_sum,$(TOP_SUMS)/image.sum,flow/top/image.tcl))

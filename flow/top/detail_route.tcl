@@ -1,8 +1,8 @@
 # txg_top detailed route
 source $::env(FLOW_DIR)/top/corners.tcl
-# Detailed routing runs on eight threads, a fixed count, so that a run
-# repeats exactly.
-set_thread_count 8
+# Detailed routing runs on twelve threads, a fixed count, so that a run
+# repeats exactly; it runs alone on the machine's 15 cores.
+set_thread_count 12
 
 set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/detail_route

@@ -5,7 +5,9 @@ set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/final
 file mkdir $output_dir
 
-read_db $build_dir/eco_route/txg_top.odb
+# The ECO's route, or the routing stage's (FINAL_FROM, set by make)
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_route"}]
+read_db $build_dir/$final_from/txg_top.odb
 source $::env(FLOW_DIR)/top/stage_report.tcl
 source $::env(FLOW_DIR)/top/partition_latency.tcl
 

@@ -36,10 +36,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The clock enters at the head of the spine, its reset beside it
-place_pin -pin_name core_clk -layer M5 -location [list $spine_center [expr {$die_top - $pin_length / 2}]] \
+# The clock enters at the head of the spine, its reset beside it. Each pin
+# stands on its nearest M5 track: off the grid, their routed wires stood 12 nm
+# from the pin shapes and gave four M5.S.1 markers (run 10).
+proc nearest_track_x {layer_name x} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set target [ord::microns_to_dbu $x]
+  set best [lindex [$grid getGridX] 0]
+  foreach track [$grid getGridX] {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [ord::dbu_to_microns $best]
+}
+place_pin -pin_name core_clk -layer M5 \
+  -location [list [nearest_track_x M5 $spine_center] [expr {$die_top - $pin_length / 2}]] \
   -pin_size [list 0.024 $pin_length]
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$spine_center + 0.96}] [expr {$die_top - $pin_length / 2}]] \
+place_pin -pin_name core_rst_n -layer M5 \
+  -location [list [nearest_track_x M5 [expr {$spine_center + 0.96}]] [expr {$die_top - $pin_length / 2}]] \
   -pin_size [list 0.024 $pin_length]
 
 # North edge, west to east: descriptors, host port over the spine, test, and

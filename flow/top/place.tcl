@@ -28,7 +28,16 @@ estimate_parasitics -placement
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-repair_design
+# Wires over top_max_wire_length um get repeaters. The placement estimate
+# kept the read data and configuration nets that run along the spine to the
+# far partitions' pins within the slew limit, but extracted they reached up
+# to 1.27 ns (run 10: 707 pins over the 320 ps limit at SS). 0 turns it off.
+set max_wire_length [expr {[info exists ::env(TOP_MAX_WIRE_LENGTH)] ? $::env(TOP_MAX_WIRE_LENGTH) : 120}]
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 set_case_analysis 0 $test_ports
 
 # The columns of rows at the die's east and west edges are fences that hold
