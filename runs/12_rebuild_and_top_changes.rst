@@ -1,0 +1,95 @@
+Run 12: both levels rebuilt from the repository, and the top's pins, grid and long wires
+=======================================================================================
+
+The build folder of runs 7 to 11 was lost with its machine, so both levels were built again from the committed files with ``make``. The partition's flow was left as it was, and it reproduced run 7 at every stage read. Two changes to the partition's tree and hold repair were tried beside it and are not used. The top was built with three changes: its clock and reset pins on M5 tracks, repeaters on long wires at placement, and the grid of run 11 with M7 to M9 straps.
+
+Partition: run 7 again
+----------------------
+
+``make part-route`` and then ``make part-final part-views``, with the detailed route on eight threads as in run 7. Each figure below equals run 7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 39,918 cells, 16,830.8 um\ :sup:`2` with the SRAMs
+   * - Clock tree and repair
+     - mean clock arrival of the 2,599 ungated registers 352.5 ps at SS (placement parasitics), 3,997 hold buffers
+   * - Global route, before repair
+     - setup -146.64 ps, hold -50.43 ps at SS
+   * - Global route, after repair
+     - setup -16.86 ps (TNS -31.17 ps), hold +7.13 ps; 222 slew buffers in 124 nets, 50 cells resized, 4 hold buffers
+   * - Detailed route, first pass
+     - 18,067 markers
+   * - Detailed route
+     - 4,803 s on eight threads, peak 21.3 GB; markers after each pass 18,067, 2,832, 2,043, 74, 8, 7, 7, then 1 for the remaining passes
+   * - Final stage and views
+     - the layout picture is byte for byte run 7's (``runs/txg_part_route.png``)
+
+Its whole sign-off run (``signoff run signoff/txg_part.toml -j 6``, 21 minutes) gives run 9's figures: setup -40.103 ps, hold -37.141 ps, 70.096 mW, 487,170 um of wire; port-register skew 94.7 ps at SS (21 of 4,989 port registers), clock slew 94.0 ps at TT on 149 pins and the one M2 marker beside bank 1's north SRAM. It ends ``SIGNOFF OPEN txg_part (not signed off): 24 passed; open: routing, slack, clocks, electrical``. The run was not recorded, since ``runs/signoff.csv`` already holds these figures.
+
+Partition: tree split and hold at FF before routing (not used)
+--------------------------------------------------------------
+
+Sign-off of run 7 fails on hold at TT and FF, since the flow repairs hold at SS alone, and on clock slew and port-register skew, which run 9's ECO cured by splitting clock nets by place. Both were tried before routing, from run 7's placement, each through global route and its repair. ``flow/common/clock_split.tcl`` is the ECO's split, now shared; after the tree, on placement parasitics, it split 81 or 82 nets at 40 ps of clock-pin slew and 20 ps of branch wire (the tag table's read clocks, ten stream input entries' branches and six leaves of the ungated registers). Before the split, the worst clock-pin slew was 71.2 ps and the 99th percentile 62.4 ps (third row's run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Hold buffers after the tree
+     - Global route before repair: setup, hold (ps); slew pins
+     - After repair: setup, hold (ps)
+   * - Run 7's flow
+     - 3,997
+     - -146.6, -50.4; 373
+     - -16.9, +7.1
+   * - Split, hold at SS
+     - 3,967
+     - -378.9, -54.4; 820
+     - -37.8, -26.3 (553 hold buffers)
+   * - Split, hold at SS and FF
+     - 7,028 (not all repaired)
+     - -575.6, -60.4; 1,038
+     - -325.0, -29.3 (1,292 hold buffers)
+   * - As above, hold repair within 20 ps of setup margin and slew repaired after it
+     - 9,625 (not all repaired)
+     - -575.6, -60.4; 1,038
+     - -110.2, -22.4; 82 slew pins
+
+Hold in the last two rows is the worse of SS and FF. The worst paths of every variant are the write selects of the staging stores into the far banks' write data, where one buffer drives the bit muxes of a whole bank. With the split, the global route's estimate of those nets reached 1.3 ns of slew before repair, and with hold at FF the resizer put ``BUFx2`` hold buffers in front of them (the SRAM's inputs need 50 ps of hold at every corner, and its view is typical only): after the hold repair of the third row setup fell from -56.8 to -325.0 ps, with 1,120 ps of slew on one mux input. None of the three is better than run 7's flow at global route, so the flow is unchanged and these were not routed. The scripts were copies of ``flow/part/cts.tcl`` and ``flow/part/global_route.tcl`` with the changes above, run in ``build/pexp0`` to ``build/pexp3``; the copy of run 7's flow (``build/pexp0``) gave run 7's figures to the digit.
+
+Top: long wires judged at global route
+--------------------------------------
+
+The top's flow now places ``core_clk`` and ``core_rst_n`` on their nearest M5 tracks at the floorplan (the ECO of run 11 moved them there on the routed database, 12 nm east), builds the grid of run 11 from the floorplan on, and puts repeaters on wires over 120 um at placement (``repair_design -max_wire_length``). Run 10's extraction gave up to 1.27 ns of slew on the spine's long nets to the far partitions, which the placement and global-route estimates had kept within the limit. The repeaters were judged at global route against a run without them, both on the provisional partition views that the top's flow builds from the partition's floorplan (``build/top_prov`` and ``build/top_provb``), while the partition was routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repeaters over 120 um
+     - Without
+   * - Buffers from placement's ``repair_design``
+     - 4,143 in 1,997 nets
+     - 1,205 in 726 nets
+   * - Hold buffers after the tree
+     - 8,247
+     - 8,341
+   * - Global route: time, overflow, wire length
+     - 6 min 16 s, none, 1,053,627 um
+     - 8 min 8 s, none, 1,029,006 um
+   * - M7 usage
+     - 10.0%
+     - 14.1%
+   * - Slew pins found by repair at global route
+     - 0
+     - 165
+   * - After repair at SS: setup (TNS), hold (ps)
+     - -33.3 (-1,601), +8.2
+     - -26.5 (-1,169), +8.8
+
+The repeaters cost 7 ps of estimated setup and route faster, with fewer long nets on M7. The estimates cannot show the extracted slew that they are for, so they stay in the flow, and the routed top's sign-off judges them.
+TOP_REAL

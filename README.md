@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew and setup repaired by sizing, hold cells at the load pins at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's timing ECO on its routed database and the route of every net after it), `make top-final` and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew and setup repaired by sizing, hold cells at the load pins at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's timing ECO on its routed database and the route of every net after it), `make top-final` (from the ECO's route; `TOP_FINAL_FROM=detail_route` starts it from the routing stage's database instead) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
