@@ -92,4 +92,104 @@ The top's flow now places ``core_clk`` and ``core_rst_n`` on their nearest M5 tr
      - -26.5 (-1,169), +8.8
 
 The repeaters cost 7 ps of estimated setup and route faster, with fewer long nets on M7. The estimates cannot show the extracted slew that they are for, so they stay in the flow, and the routed top's sign-off judges them.
-TOP_REAL
+
+Top with the partition's views
+------------------------------
+
+Once the partition's views were written, ``make top-global-route`` built the top with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 12
+     - Run 9 (the same spine, run 7's views)
+   * - Placement
+     - 4,488 buffers in 2,300 nets, 711 s
+     -
+   * - Clock tree
+     - 5,651 hold buffers, 739 s
+     -
+   * - Global route
+     - no overflow, 1,047,909 um, 6 min 13 s; M7 at 9.5%
+     - no overflow
+   * - After repair at global route
+     - setup -129.2 ps (TNS -1,194.9 ps, 89 endpoints), hold +9.4 ps at SS and -8.0 ps at FF (4 endpoints); 6,133 hold buffers; 45 minutes in all
+     - setup -50.0 ps (TNS -3,424 ps, 146 endpoints), hold +8.1 ps at SS and -3.8 ps at FF; 1,398 hold buffers; 31 minutes
+   * - Clock at the partitions' pins, SS / FF
+     - 295.7 to 317.6 ps / 186.4 to 191.5 ps
+     - 330 to 339 ps / 202 to 219 ps
+
+The worst path is new: ``u_part0/tx_tkeep[3]`` to its stream port, through three ``BUFx2`` hold buffers that the hold repair put between the partition's pin and the port, the first driving the 49.7 fF wire from the pin (285 ps at SS). The output's budget is taken from a spine register's clock (780.8 ps at SS), and the partition's pin switches at 801.7 ps, so the path has 517 ps for its wire and buffers, and its three hold buffers take 603 ps of it. TNS is a third of run 9's.
+
+``make top-detail-route`` on twelve threads took 4,911 s with a peak of 30.7 GB and converged to no marker in 17 passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5, 6
+     - 7 to 13
+     - 14, 15
+     - 16
+   * - Markers
+     - 27,350
+     - 6,306
+     - 5,620
+     - 360
+     - 78
+     - 8
+     - 1
+     - 2
+     - 0
+
+``make top-final top-gds TOP_FINAL_FROM=detail_route`` then wrote the final database from the detailed route, without the ECO stage. On its own extraction (``build/top/final/corners.rpt``), against run 10's final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Run 12 setup WNS / TNS (ps)
+     - Run 12 hold WNS / TNS (ps)
+     - Run 10 setup, hold WNS (ps)
+   * - SS
+     - -45.0 / -1,239.7
+     - +5.3 / 0
+     - -59.7, -8.5
+   * - FF
+     - +145.5 / 0
+     - -19.5 / -143.8
+     - +129.6, -24.2
+
+The tree reaches the partition clock pins at 272.2 to 312.8 ps at SS (179.4 to 188.3 ps at FF). The picture is ``txg_top_route.png``.
+
+Top sign-off
+------------
+
+``signoff run signoff/txg_top.toml -j 8 --out build/signoff/txg_top --only`` every check but bench, coverage and mutants (which look at the RTL alone, and pass in CI on the same RTL) and DRC, which ran beside it in a run of its own (``--only drc --out build/signoff/txg_top_drc``). The verdict lines as the tool printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 12
+     - Run 10
+   * - lock, size, equiv, structure, design, crossings, rtl, placement, gatesim, grid, lvs (metal traced to the cells' pins), macros, power, parasitics, corners
+     - pass
+     - pass, but structure (36 constant outputs, 7 unread inputs) and crossings (82 crossings), which had no entries yet
+   * - ir
+     - VDD 1.53% (10.7 mV worst), VSS 1.64% (11.5 mV) from the 77 and 70 bump points; the check reads FAIL only because the pending row for the old drop no longer holds, and the row is now removed
+     - 8.04% and 5.91% (fail)
+   * - electrical
+     - 40 pins over the 320 ps slew limit at SS, the worst ``hold34731/A`` at 404.7 ps (a hold buffer on the wire from ``u_part0/tx_tkeep[3]``), 1 at TT (328.1 ps)
+     - 707 at SS (worst 576 ps), 15 at TT
+   * - slack
+     - setup -45.0 ps at SS (99 of 25,820 endpoints, by 1.249 ns in all; the worst ``u_spine.u_core_handshake.access_address[6]`` to ``_42466_/D``), output setup -43.0 ps on ``tx0_tkeep[3]`` (2 of 1,405); hold at SS passes, -3.3 ps at TT (3 endpoints) and -19.5 ps at FF (27), scan hops in the device arbiter and router
+     - setup -59.9 ps (126), hold -8.5 ps at SS, -9.9 at TT (27), -24.2 at FF (286)
+
+The checks clocks, routing, sdc, constrained, exceptions, levels, goals and faults, the DRC run, flat timing, the clock report and the scan shift simulation had not finished when this record was written, and are not judged here.

@@ -148,5 +148,25 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - 7,780.5
      - "timing ECOs at both levels and the top's grid"
+   * - 12
+     - ``txg_part``, rebuilt from the repository
+     - whole flow, final, GDS, views; whole sign-off run (fails, as run 9)
+     - -40.1 (sign-off)
+     - -62.3
+     - -37.1 at FF (sign-off)
+     - 0
+     - 1 router marker, DRC 0
+     - 7,440
+     - "both levels rebuilt from the repository, and the top's pins, grid and long wires"
+   * - 12
+     - ``txg_top``, pins on M5 tracks, repeaters over 120 um, grid to M9
+     - detailed route, final, GDS (from the detailed route, no ECO); sign-off run (DRC in a run of its own; fails)
+     - -45.0 (final stage)
+     - -1,240
+     - -19.5 at FF (final stage)
+     - 0
+     - 0
+     -
+     - "both levels rebuilt from the repository, and the top's pins, grid and long wires"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 10, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 12, drawn by ``flow/top/image.tcl``).

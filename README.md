@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had two whole sign-off runs on the same layout (runs 7 and 9, the second recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. Two rounds of timing ECO on its route (runs 9 and 11) route clean and fix the clock slew, but leave setup and slew worse, so neither is used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, crossings and constant and unread ports not yet listed (now listed); its insertion delay is over the limit. The top's flow now has an ECO stage on its routed database (north pins, port registers' clocks, long wires, hold cells and a stronger grid above M6, run 11), whose figures are in that run's record; the top's figures below are run 10's. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had three whole sign-off runs on the same layout (runs 7, 9 and 12, the last after the whole build was made again from the repository; run 9 is recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. Two rounds of timing ECO on its route (runs 9 and 11) route clean and fix the clock slew, but leave setup and slew worse, so neither is used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, crossings and constant and unread ports not yet listed (now listed); its insertion delay is over the limit. The top's flow now has an ECO stage on its routed database (north pins, port registers' clocks, long wires, hold cells and a stronger grid above M6, run 11), whose figures are in that run's record but which has not been routed. Run 12 rebuilt the top with three of those fixes in the flow before routing: the clock and reset pins on M5 tracks, repeaters on wires over 120 um at placement, and the grid with straps up to M9. It routes with no marker, and its sign-off run (run 12, every check but the RTL-only ones that CI runs) passes IR drop (1.53% and 1.64%), structure and crossings, and brings setup to -45.0 ps at SS, hold to -19.5 ps at FF and the slew misses from 707 pins to 40; its final stage starts from the detailed route (`TOP_FINAL_FROM=detail_route`), without the ECO. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -19,7 +19,7 @@ The design is **not signed off**. The partition is routed to GDS and has had two
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.878, 0.882, 0.850 (miss) | `make tag-count`, run 5 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 167 of every 1000 halves later, the worst at edge 13 (miss) | `make read-path`, runs 2 and 4 |
 | Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | sign-off, extracted: setup -40.1 ps at SS (4 endpoints), hold +5.7 ps at SS, -18.5 ps at TT (60 endpoints) and -37.1 ps at FF (676) (miss) | runs 7 and 9 |
-| Core clock, top | as above | sign-off, extracted: setup -59.9 ps at SS (126 endpoints), hold -8.5 ps at SS, -9.9 ps at TT, -24.2 ps at FF (286) (miss); flat across both levels: setup -168.8 ps at SS, hold -38.1 ps at FF (2,755 endpoints) (miss) | run 10 |
+| Core clock, top | as above | sign-off, extracted: setup -45.0 ps at SS (99 endpoints) and -43.0 ps on one stream output, hold passes at SS, -3.3 ps at TT (3 endpoints) and -19.5 ps at FF (27) (miss); run 10: setup -59.9 ps, hold -24.2 ps at FF (286); flat across both levels (run 10): setup -168.8 ps at SS, hold -38.1 ps at FF (2,755 endpoints) (miss) | runs 10 and 12 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 47,748 placed with tree and repair buffers, 9,203 flops, 40 tags | run 7 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
 | Partition utilization | 54% | 57.9% routed (sign-off's figure, macros counted), outline 131.328 x 259.2 um | run 7 |
@@ -28,7 +28,7 @@ The design is **not signed off**. The partition is routed to GDS and has had two
 | Insertion delay | at most 600 ps, flat | 778.5 ps at SS, 600.8 at TT, 500.9 at FF, flat (miss); partition alone 317 ps mean at SS; the top reaches the partition clock pins at 307 to 337 ps | runs 7 and 10, `make clock-report` |
 | Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 173.3 ps at SS, 132.3 at TT, 115.3 at FF (miss); partition alone 129 ps | runs 7 and 10, `make clock-report` |
 | Port clock latency, hold-buffer area | within 25 ps; under 10% | each partition within -11.8 to +1.0 ps of its budget (pass); hold buffers 5.58% of the cell area (pass) | run 10, `make clock-report` |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top 8.04% on VDD and 5.91% on VSS from bumps at a 50 um pitch, the worst inside `u_part1` (miss) | runs 7 and 10 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.43% (3.0 mV), fed at its M6 pins; top 1.53% on VDD (10.7 mV worst) and 1.64% on VSS (11.5 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass); run 10, with the thinner grid: 8.04% and 5.91% | runs 7 and 12 |
 | Power | | partition 70.1 mW at TT on the bench's workload, 52.2 mW of it in the SRAMs | run 7 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
 | Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains; top: pass, 44 chains with 48,264 scan flops (`make scan-shift-part`, `make scan-shift-top`) | runs 7 and 10 |
@@ -74,6 +74,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - Insertion delay and skew miss flat (`make clock-report`, run 10): 778.5 ps and 173.3 ps at SS against 600 and 100. The latest pins are the spine's, which the top balances to the partitions' registers, and the partition's own tree takes about 317 ps against the plan's 250. Port clock latency, hold-buffer area (5.58%) and the SLVT share (8.31%) pass.
 - The top's detailed route on the 39.744 um spine did not converge (57,489 markers after its first pass, run 9): the fences, sized for 50% of their area in cells, held 67 to 71% after the tree, repair and global route, and the global router ran without the platform's capacity reduction, so it showed no overflow. With the spine at 53.568 um, fences sized for 45% and M2 to M5 reduced by 0.25, global route has no overflow and the detailed route converges to no marker in 19 passes (runs 9 and 10).
 - The top's whole sign-off run (run 10) passes equivalence, gate-level simulation, bench, power, grid, LVS (metal traced to pins), placement, macros, corners, parasitics and clock slew, and fails on setup and hold, 707 slew pins at SS, IR drop (8.04% on VDD, the worst inside `u_part1`, whose M6 grid is fed only from the top's M7 straps), port-register skew (59.6 ps against 47), 82 crossings without a `[[crossing]]` entry, and 36 constant outputs and 7 unread inputs without an `[[allow]]` entry. The crossings and ports are now listed with their reasons in `signoff/txg_top.toml`, and `signoff run --only crossings,structure` on run 10's layout passes both checks. DRC finds 4 M5 spacing markers at the `core_clk` and `core_rst_n` pins on the north edge; routing (no marker) and mutants pass.
+- Run 12 rebuilt the top with the clock and reset pins on M5 tracks, repeaters on wires over 120 um and the grid up to M9, and routed it with no marker. Its sign-off run (`build/signoff/txg_top`, DRC in a run of its own) passes IR drop, structure, crossings, LVS and power, and fails on setup (-45.0 ps at SS, 99 endpoints, and -43.0 ps on the stream output `tx0_tkeep[3]` behind three hold buffers), hold (-3.3 ps at TT, -19.5 ps at FF, 27 endpoints, scan hops in the device queues) and 40 slew pins at SS. The figures for insertion, skew and flat timing in the table are still run 10's, and so are the DRC, clock and port-register skew items unless the record of run 12 gives them.
 - Flat timing (`make flat-timing`) runs on both levels' sign-off netlists and parasitics and fails: setup -168.8 ps at SS across the partition boundary (scan inputs and the spine's read-link registers into the partitions) and hold misses at SS and FF. Its parasitics item passes and counts the 4,466 drivers that have no load (the trees' 4,459 `clkload` dummy-load cells and 7 unread input ports) apart. `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it does.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
