@@ -131,10 +131,11 @@ $(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_S
 $(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
   flow/top/corners.tcl flow/top/fences.tcl flow/top/pdn.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
 $(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl))
-# The final stage starts from the ECO's route; TOP_FINAL_FROM=detail_route
-# starts it from the routing stage's instead. The choice is kept in a file
-# of its own, so that a change of it reruns the stage.
-TOP_FINAL_FROM ?= eco_route
+# The final stage starts from the routing stage's database, whose sign-off
+# run is run 12; TOP_FINAL_FROM=eco_route starts it from the ECO's route,
+# which has not been routed to its end yet. The choice is kept in a file of
+# its own, so that a change of it reruns the stage.
+TOP_FINAL_FROM ?= detail_route
 $(TOP_SUMS)/final_from.txt: always
 	@mkdir -p $(dir $@)
 	@echo $(TOP_FINAL_FROM) > $@.new

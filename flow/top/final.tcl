@@ -5,8 +5,8 @@ set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/final
 file mkdir $output_dir
 
-# The ECO's route, or the routing stage's (FINAL_FROM, set by make)
-set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_route"}]
+# The routing stage's database, or the ECO's route (FINAL_FROM, set by make)
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "detail_route"}]
 read_db $build_dir/$final_from/txg_top.odb
 source $::env(FLOW_DIR)/top/stage_report.tcl
 source $::env(FLOW_DIR)/top/partition_latency.tcl

@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had three whole sign-off runs on the same layout (runs 7, 9 and 12, the last after the whole build was made again from the repository; run 9 is recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. Two rounds of timing ECO on its route (runs 9 and 11) route clean and fix the clock slew, but leave setup and slew worse, so neither is used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, crossings and constant and unread ports not yet listed (now listed); its insertion delay is over the limit. The top's flow now has an ECO stage on its routed database (north pins, port registers' clocks, long wires, hold cells and a stronger grid above M6, run 11), whose figures are in that run's record but which has not been routed. Run 12 rebuilt the top with three of those fixes in the flow before routing: the clock and reset pins on M5 tracks, repeaters on wires over 120 um at placement, and the grid with straps up to M9. It routes with no marker, and its sign-off run (run 12, every check but the RTL-only ones that CI runs) passes IR drop (1.53% and 1.64%), structure and crossings, and brings setup to -45.0 ps at SS, hold to -19.5 ps at FF and the slew misses from 707 pins to 40; its final stage starts from the detailed route (`TOP_FINAL_FROM=detail_route`), without the ECO. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and has had three whole sign-off runs on the same layout (runs 7, 9 and 12, the last after the whole build was made again from the repository; run 9 is recorded in `runs/signoff.csv`), which fail on hold at TT and FF, 40 ps of setup at SS, clock slew and port-register skew, 33 slew pins and one router marker. Two rounds of timing ECO on its route (runs 9 and 11) route clean and fix the clock slew, but leave setup and slew worse, so neither is used. The top, with a spine of 53.568 um, is routed to GDS without a router marker and has had its first whole sign-off run (run 10): it fails on setup (-59.9 ps at SS) and hold (-24.2 ps at FF), 707 slew pins, IR drop inside a partition (8.0% against 2%), port-register skew, crossings and constant and unread ports not yet listed (now listed); its insertion delay is over the limit. The top's flow now has an ECO stage on its routed database (north pins, port registers' clocks, long wires, hold cells and a stronger grid above M6, run 11), whose figures are in that run's record but which has not been routed. Run 12 rebuilt the top with three of those fixes in the flow before routing: the clock and reset pins on M5 tracks, repeaters on wires over 120 um at placement, and the grid with straps up to M9. It routes with no marker, and its sign-off run (run 12, every check but the RTL-only ones that CI runs) passes IR drop (1.53% and 1.64%), structure and crossings, and brings setup to -45.0 ps at SS, hold to -19.5 ps at FF and the slew misses from 707 pins to 40; its final stage starts from the detailed route, without the ECO. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew and setup repaired by sizing, hold cells at the load pins at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's timing ECO on its routed database and the route of every net after it), `make top-final` (from the ECO's route; `TOP_FINAL_FROM=detail_route` starts it from the routing stage's database instead) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO on the routed partition: clock nets split, slew and setup repaired by sizing, hold cells at the load pins at SS and FF, every net routed again; it routes clean but leaves slew and setup worse, so its result is not used), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the detailed route) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's timing ECO on its routed database and the route of every net after it), `make top-final` (from the detailed route; `TOP_FINAL_FROM=eco_route` starts it from the ECO's route instead) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end, though each of its stages has run (runs 7, 9 and 10).
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
