@@ -191,5 +191,17 @@ Top sign-off
    * - slack
      - setup -45.0 ps at SS (99 of 25,820 endpoints, by 1.249 ns in all; the worst ``u_spine.u_core_handshake.access_address[6]`` to ``_42466_/D``), output setup -43.0 ps on ``tx0_tkeep[3]`` (2 of 1,405); hold at SS passes, -3.3 ps at TT (3 endpoints) and -19.5 ps at FF (27), scan hops in the device arbiter and router
      - setup -59.9 ps (126), hold -8.5 ps at SS, -9.9 at TT (27), -24.2 at FF (286)
+   * - routing, sdc, constrained, exceptions
+     - pass
+     - pass (routing), sdc, constrained and exceptions as here
+   * - clocks
+     - clock slew passes; port-register skew 94.2 ps at SS against 47 (53 of 8,688 port registers, the earliest ``u_spine.u_dev_router.gen_part[0].u_buffer.slot_slack[1][0]`` at 592.8 ps against a mean of 687.0 ps) and 49.1 ps at TT (6)
+     - port-register skew 59.6 ps at SS (57)
+   * - levels
+     - open: the partition's own run is OPEN
+     - the same
+   * - goals
+     - error: the run left out the bench, which measures the figure that the goal bounds
+     - open, 0.855 against 0.9
 
-The checks clocks, routing, sdc, constrained, exceptions, levels, goals and faults, the DRC run, flat timing, the clock report and the scan shift simulation had not finished when this record was written, and are not judged here.
+The run ended ``SIGNOFF FAIL txg_top (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, levels, goals``; ir fails only on the stale pending row, and goals only because the bench was left out of this run. DRC, flat timing, the clock report and the scan shift simulation on this layout had not finished when this record was written, and are not judged here; the figures for insertion delay, flat skew and flat timing in the README are still run 10's.
