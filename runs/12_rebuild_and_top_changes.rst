@@ -204,4 +204,25 @@ Top sign-off
      - error: the run left out the bench, which measures the figure that the goal bounds
      - open, 0.855 against 0.9
 
-The run ended ``SIGNOFF FAIL txg_top (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, levels, goals``; ir fails only on the stale pending row, and goals only because the bench was left out of this run. DRC, flat timing, the clock report and the scan shift simulation on this layout had not finished when this record was written, and are not judged here; the figures for insertion delay, flat skew and flat timing in the README are still run 10's.
+The run ended ``SIGNOFF FAIL txg_top (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, levels, goals``; ir fails only on the stale pending row, and goals only because the bench was left out of this run. ``make flat-timing FLAT_THREADS=8`` on both levels' sign-off netlists and parasitics (``build/flat/timing``) ended ``verdict FAIL (3 failed: func/SS setup, func/FF hold, shift/FF hold)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps), endpoints
+     - Hold WNS (ps), endpoints
+   * - func/SS
+     - -50.14, 118
+     - +4.31, 0
+   * - func/FF
+     - +145.77, 0
+     - -38.09, 2,509
+   * - shift/SS
+     - +4,270.73, 0
+     - +4.31, 0
+   * - shift/FF
+     - +4,458.78, 0
+     - -38.09, 2,509
+
+The worst setup path runs from ``u_part0``'s ``tx_tkeep[3]`` register to its stream port (-50.14 ps), then come the spine's core handshake addresses (-44.96 ps, as in the top's own run) and each partition's write selects into its far bank (-40.10 ps, as in the partition's own run). Run 10's flat setup was -168.8 ps on 1,194 endpoints, across the partition boundary. The FF hold misses are the partitions' own (-37.1 ps alone). The DRC run, the clock report and the scan shift simulation on this layout had not finished when this record was written, and are not judged here; the README's insertion delay and flat skew are still run 10's.
