@@ -225,4 +225,4 @@ The run ended ``SIGNOFF FAIL txg_top (not signed off): 19 passed; failed: ir; op
      - +4,458.78, 0
      - -38.09, 2,509
 
-The worst setup path runs from ``u_part0``'s ``tx_tkeep[3]`` register to its stream port (-50.14 ps), then come the spine's core handshake addresses (-44.96 ps, as in the top's own run) and each partition's write selects into its far bank (-40.10 ps, as in the partition's own run). Run 10's flat setup was -168.8 ps on 1,194 endpoints, across the partition boundary. The FF hold misses are the partitions' own (-37.1 ps alone). The DRC run, the clock report and the scan shift simulation on this layout had not finished when this record was written, and are not judged here; the README's insertion delay and flat skew are still run 10's.
+The worst setup path runs from ``u_part0``'s ``tx_tkeep[3]`` register to its stream port (-50.14 ps), then come the spine's core handshake addresses (-44.96 ps, as in the top's own run) and each partition's write selects into its far bank (-40.10 ps, as in the partition's own run). Run 10's flat setup was -168.8 ps on 1,194 endpoints, across the partition boundary. The FF hold misses are the partitions' own (-37.1 ps alone). The DRC run (``build/signoff/txg_top_drc``, 2,578 s) found no marker on the 368 of 1,836 windows that the deck ran on (272,761 markers lie in rules that stock blocks break too, and are not judged); its check reads FAIL only because the pending row for run 10's four M5 markers no longer holds, and that row is now removed. The clock report and the scan shift simulation on this layout had not finished when this record was written, and are not judged here; the README's insertion delay and flat skew are still run 10's.
