@@ -88,10 +88,10 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
 # Timing ECO on the routed database, with its parasitics from a session of
-# their own: clock splits, repairs and hold cells (eco_placed.odb), then the
-# route of every net (eco.odb). Its last run (run 11) left setup, hold and
-# slew worse than the detailed route, so the final stage still starts from
-# the detailed route.
+# their own: clock splits, repairs and hold cells, with only the changed
+# cells' nets taken off for a new route (eco_placed.odb), then the detailed
+# route of those nets (eco.odb). Its result is not used yet, so the final
+# stage starts from the detailed route unless PART_FINAL_FROM=eco.
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
@@ -103,10 +103,15 @@ $(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flo
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco_route.log)
 
-# Filler, final database, netlist and parasitics
-$(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON)))
-$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/final.sum
-	$(call part_openroad,flow/part/final.tcl,$(PART_BUILD)/final.log)
+# Filler, final database, netlist and parasitics, from the detailed route or,
+# with PART_FINAL_FROM=eco, from the timing ECO's route. The choice is kept in
+# a file of its own, so that a change of it reruns the stage.
+PART_FINAL_FROM ?= detail_route
+$(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
+$(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
+$(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))
+$(PART_BUILD)/final/txg_part.odb: $(PART_BUILD)/$(PART_FINAL_FROM).odb $(PART_SUMS)/final.sum
+	$(call part_openroad,flow/part/final.tcl,$(PART_BUILD)/final.log,FINAL_FROM=$(PART_FINAL_FROM))
 
 # Picture of the final layout, as committed in runs/txg_part_route.png
 $(PART_BUILD)/final/txg_part.png: $(PART_BUILD)/final/txg_part.odb flow/part/image.tcl

@@ -136,10 +136,7 @@ $(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top
 # which has not been routed to its end yet. The choice is kept in a file of
 # its own, so that a change of it reruns the stage.
 TOP_FINAL_FROM ?= detail_route
-$(TOP_SUMS)/final_from.txt: always
-	@mkdir -p $(dir $@)
-	@echo $(TOP_FINAL_FROM) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \
   flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC) $(TOP_SUMS)/final_from.txt))

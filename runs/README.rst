@@ -168,5 +168,45 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      -
      - "both levels rebuilt from the repository, and the top's pins, grid and long wires"
+   * - 13
+     - ``txg_top``, run 12's layout
+     - whole sign-off run, recorded; clock report and scan shift on both levels' run-12 netlists
+     - -45.0 (sign-off)
+     - -1,249
+     - -19.5 at FF (sign-off)
+     - 0
+     - DRC 0
+     - 9,088
+     - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
+   * - 13
+     - ``txg_top``, run 11's ECO routed on run 12
+     - ECO, route of every net, final (not used)
+     - -65.0 (final stage)
+     - -815
+     - -16.9 at FF (final stage)
+     - 0
+     - 0
+     -
+     - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
+   * - 13
+     - ``txg_part``, hold at SS and FF before routing
+     - global route and repair (not used)
+     - -353.7 (global route)
+     -
+     - -63.8 at FF
+     - 0
+     -
+     -
+     - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
+   * - 13
+     - ``txg_part``, incremental ECO, first route
+     - ECO, detailed route of the changed nets (not used)
+     - +3.9 (before routing)
+     -
+     - +8.0 (before routing)
+     -
+     - 959 router markers
+     -
+     - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 12, drawn by ``flow/top/image.tcl``).

@@ -22,11 +22,12 @@ proc iterm_xy {iterm} {
 # covers the added delay at the slow corner, taken as setup_ratio times the
 # hold shortfall plus setup_reserve. The slew bound matters: the new cell's
 # input takes the old wire's slew, and a hold cell at the end of a long wire
-# came out up to 240 ps slow at SS (run 11).
+# came out up to 240 ps slow at SS (run 11). With slow_setup given, a pin over
+# the slew bound is still taken where its setup slack is at least that.
 proc fix_hold_at_loads {args} {
   array set option {
     -margin 8 -cell HB2xp67_ASAP7_75t_L -rounds 6 -paths 4000
-    -setup_ratio 3.0 -setup_reserve 15 -max_slew 60 -report ""
+    -setup_ratio 3.0 -setup_reserve 15 -max_slew 60 -slow_setup "" -report ""
   }
   array set option $args
   set block [ord::get_db_block]
@@ -70,13 +71,19 @@ proc fix_hold_at_loads {args} {
         }
         # A pin at the end of a long wire is passed over: the cell's input
         # takes the wire's slew, which the old net's parasitics don't give
-        # it, and the hold cells slow down sharply with input slew.
+        # it, and the hold cells slow down sharply with input slew. With
+        # slow_setup, such a pin is taken where its setup slack covers the
+        # slowest such cell (run 11: 243 ps at SS), as on a scan hop.
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew > $option(-max_slew)} {
+        set setup [get_property $pin slack_max]
+        if {$slew eq "" || $setup eq ""} {
           continue
         }
-        set setup [get_property $pin slack_max]
-        if {$setup ne "" && $setup >= $option(-setup_ratio) * $need + $option(-setup_reserve)} {
+        if {$slew > $option(-max_slew)
+            && ($option(-slow_setup) eq "" || $setup < $option(-slow_setup))} {
+          continue
+        }
+        if {$setup >= $option(-setup_ratio) * $need + $option(-setup_reserve)} {
           set chosen $pin
           break
         }
@@ -125,4 +132,70 @@ proc destroy_signal_wires {block} {
     }
   }
   return $destroyed
+}
+
+# Incremental ECO: what the ECO changed is found against a snapshot of every
+# cell's master and place taken before it, so that only the changed cells move
+# and only their nets are routed again.
+proc cell_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Cells that are new since the snapshot, or have another master or place
+proc changed_cells {block snapshot} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# The new and resized cells are legalized with every other cell locked in
+# its place, then the others are unlocked again.
+proc legalize_changed_cells {block snapshot} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]
+        || [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}
+
+# Every signal and clock net on a changed cell loses its wire; the other
+# nets keep theirs.
+proc destroy_changed_wires {block snapshot} {
+  set nets [dict create]
+  foreach inst [changed_cells $block $snapshot] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return [list [dict size $nets] $destroyed]
 }

@@ -1,8 +1,8 @@
 # txg_part timing ECO on the routed database, first part: clock leaves split
 # where their pins' slew is high, then slew, setup at SS and hold at SS and FF
 # repaired on extracted parasitics, hold with delay cells at the load pins.
-# Every net then loses its wire and gets a new global route;
-# flow/part/eco_route.tcl routes them in detail.
+# Only the new and changed cells move, and only their nets lose their wires
+# and get a new global route; flow/part/eco_route.tcl routes them in detail.
 # The flow's other stages repair at SS alone, where hold is easiest.
 set open_fast_corner 1
 source [file dirname [info script]]/../common/open.tcl
@@ -37,6 +37,13 @@ report_eco_timing "before the ECO" w
 
 set block [ord::get_db_block]
 
+# The global router starts from the detailed route's guides, kept in the
+# database, and routes again only the nets that the ECO changes. Every cell's
+# master and place are kept, to find those nets.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+set before_eco [cell_snapshot $block]
+
 # Clock leaves whose register pins see more than 55 ps of slew at SS (the
 # sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here), and
 # branch nets whose wire takes more than 30 ps to a sink, are split by place
@@ -45,23 +52,38 @@ set splits [split_clock_nets 55 30 build/part/reports/eco_clock_split.txt]
 puts "ECO: $splits clock leaves split"
 global_connect
 
-# Setup is repaired by sizing, threshold and pin swaps alone, which keep
-# every net's extracted wire; new nets would have none.
+# Setup is repaired by sizing and threshold swaps alone, which keep every
+# net's extracted wire; new nets would have none.
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Pin swaps are left out: they change a cell's nets without changing the cell.
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
-fix_hold_at_loads -margin 8 -report build/part/reports/eco_hold_fix.txt
-detailed_placement
+# A pin at the end of a long wire is taken too where it has 150 ps of setup
+# slack: a scan hop, or a staging entry's tag flop behind its input port's
+# hold cells. Each hold cell stands at its pin, so it drives no wire.
+fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/eco_hold_fix.txt
+puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
+  [legalize_changed_cells $block $before_eco] others locked while they were legalized"
 check_placement -verbose
 
 report_eco_timing "after the ECO's repairs, before routing" a
 
-# Every net is routed again from a fresh global route, with the routing
-# stage's settings: the global router, started incrementally on the routed
-# database, had not finished after 55 minutes, where a whole global route of
-# the partition takes under five (run 9).
-puts "ECO: [destroy_signal_wires $block] nets to route again"
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_iterations 50 -congestion_report_file build/part/reports/eco_congestion.rpt \
-  -allow_congestion -verbose
+# Run 11 routed every net again: the new route was 4% longer, and the write
+# select nets came out with up to 812 ps of slew. Now the other nets keep
+# their wires.
+lassign [destroy_changed_wires $block $before_eco] touched destroyed
+puts "ECO: $touched nets on new or changed cells, $destroyed wires taken off"
+# A clock net routed again loses its non-default rule (double spacing): with
+# it, the router left 959 markers that no pass reduced, most of them on the
+# tag table's split read clocks and beside the rails (run 13).
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "ECO: $relaxed clock nets to route again without their non-default rule"
+global_route -end_incremental -congestion_report_file build/part/reports/eco_congestion.rpt
+write_guides build/part/reports/eco.guide
 write_db build/part/eco_placed.odb

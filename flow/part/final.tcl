@@ -1,6 +1,8 @@
 # txg_part filler, supply connections and the final database, netlist and parasitics
 source [file dirname [info script]]/../common/open.tcl
-read_db build/part/detail_route.odb
+# The detailed route, or the timing ECO's route (FINAL_FROM=eco, set by make)
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "detail_route"}]
+read_db build/part/$final_from.odb
 file mkdir build/part/final
 
 # Each threshold flavor fills next to its own cells.

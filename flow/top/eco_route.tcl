@@ -2,8 +2,9 @@
 # ECO's global route
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_route.tcl
-# Eight threads, a fixed count, so that a run repeats exactly
-set_thread_count 8
+# Twelve threads, as in the routing stage, a fixed count, so that a run
+# repeats exactly
+set_thread_count 12
 
 set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/eco_route
