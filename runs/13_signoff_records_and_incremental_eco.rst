@@ -135,4 +135,6 @@ The hold procedure passed over every pin with more than 60 ps of slew, which lef
 
 The first detailed route of it (``make part-eco``, eight threads) stopped once on ``DRT-1231`` at a scan input in the aligner's output (``tx_tdata[208]``), and ``route_eco`` took the wires off 141 nets around that cell and ran it again. The second attempt fell from 10,396 markers to 959 by the fifth pass and then stayed at 959 for 60 more passes, each of which took under a second: the router had nothing left that it would change. Of the 959, 309 name ``VDD`` or ``VSS`` and most of the rest the split root nets of the tag table's read clocks (``clknet_0_u_tag_table.g_tag[*].read_clock``), which carry the tree's double-spacing rule; wire length was 497,632 um against run 7's 487,175. That route is not used.
 
-A clock net that is routed again now loses its non-default rule (``flow/part/eco.tcl``: 28 clock nets), and the ECO was run again with that change; its route is below.
+A clock net that is routed again now loses its non-default rule (``flow/part/eco.tcl``: 28 clock nets), and the ECO was run again with that change (same repairs and hold cells). Its detailed route (3,428 s, 22.7 GB, eight threads) again stopped once on ``DRT-1231`` at the same scan input; the second attempt fell from 7,784 markers to 628 by its fourth pass and then stayed at 610 for every later pass. Of the 610 (323 metal spacing, 136 end-of-line keep-out, 83 shorts, 34 cut spacing, 32 end-of-line spacing, 2 rechecks), 254 name ``VDD`` or ``VSS`` and 291 a clock net. That route is not used either, and the partition's final stage, views and sign-off stay run 12's.
+
+The router leaves the markers beside the rails and the clock wires that it did not rip up, around cells that the ECO legalized among locked neighbours. Two ways are left for the next run: take the wires off every net within a few microns of each changed cell, as ``route_eco`` does around a ``DRT-1231`` pin, or take every wire off and route again along the kept guides (the unchanged nets' guides are the detailed route's own, so the route should not lengthen as run 11's new global route did). Neither was run here.

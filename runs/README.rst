@@ -208,5 +208,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 959 router markers
      -
      - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
+   * - 13
+     - ``txg_part``, incremental ECO, clock nets without their double spacing
+     - ECO, detailed route of the changed nets (not used)
+     - +3.9 (before routing)
+     -
+     - +8.0 (before routing)
+     -
+     - 610 router markers
+     -
+     - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 12, drawn by ``flow/top/image.tcl``).

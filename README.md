@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS from the repository (run 12). The partition's whole sign-off run (runs 7, 9 and 12, one layout) is OPEN on hold at TT and FF (-37.1 ps at FF, 676 endpoints), setup (-40.1 ps at SS, 4 endpoints), clock slew, port-register skew, 33 slew pins and one router marker. The top's whole sign-off run on run 12's layout (run 13, recorded in `runs/signoff.csv`) passes 24 checks, DRC, LVS (metal traced to pins), IR drop (1.64%), crossings and routing among them, and is OPEN on setup (-45.0 ps at SS), hold (-19.5 ps at FF), 40 slew pins, port-register skew (94.2 ps against 47), the bench stream rate (0.855 against 0.9) and the partition's level. Flat across both levels, setup is -50.1 ps at SS and hold -38.1 ps at FF (run 12), and insertion delay 757.5 ps and skew 189.7 ps at SS (run 13). Timing ECOs on both levels' routed databases (runs 9, 11 and 13) are not used yet: routing every net again lengthened the long wires, and the partition's ECO, made incremental in run 13, left its router with markers. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS from the repository (run 12). The partition's whole sign-off run (runs 7, 9 and 12, one layout) is OPEN on hold at TT and FF (-37.1 ps at FF, 676 endpoints), setup (-40.1 ps at SS, 4 endpoints), clock slew, port-register skew, 33 slew pins and one router marker. The top's whole sign-off run on run 12's layout (run 13, recorded in `runs/signoff.csv`) passes 24 checks, DRC, LVS (metal traced to pins), IR drop (1.64%), crossings and routing among them, and is OPEN on setup (-45.0 ps at SS), hold (-19.5 ps at FF), 40 slew pins, port-register skew (94.2 ps against 47), the bench stream rate (0.855 against 0.9) and the partition's level. Flat across both levels, setup is -50.1 ps at SS and hold -38.1 ps at FF (run 12), and insertion delay 757.5 ps and skew 189.7 ps at SS (run 13). Timing ECOs on both levels' routed databases (runs 9, 11 and 13) are not used yet: routing every net again lengthened the long wires, and the partition's ECO, made incremental in run 13, fixes hold before routing but left its router with 610 markers. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -69,7 +69,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (record "Run 4: stream rate against the edge-6 bound").
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
 - The partition's whole sign-off run (runs 7, 9 and 12, one layout; run 9 recorded) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop, power, placement, macros and the record, and fails on: hold at TT (-18.5 ps, 60 endpoints) and FF (-37.1 ps, 676), since the flow repairs hold at SS only; setup at SS (-40.1 ps, 4 endpoints, write selects to the far banks' write data); clock slew at TT (94 ps against 60, 149 pins on the tag table's read clocks); port-register skew (95 ps against 47 ps, 21 of 4,989 port registers, in the staging entries); 33 data pins over the 320 ps slew limit; and one M2 spacing marker beside bank 1's SRAM.
-- The partition's timing ECO (`make part-eco`) splits 47 clock nets by place, repairs slew and setup on extracted parasitics by sizing alone, and puts in hold cells at SS and FF, each beside the one pin that it drives. Runs 9 and 11 then routed every net again from a new global route, which lengthened the long wires (run 11: setup -186 ps, 463 slew pins). Since run 13 the ECO is incremental: only the new and changed cells move and only their nets are routed again, and hold cells may stand at pins behind long wires where the setup slack is 150 ps or more. Before routing it reads setup +3.9 ps and hold +8.0 ps at SS and FF. Its first detailed route stopped at 959 markers (the split clock roots with their double-spacing rule, and the rails); the route of the second run is in the run 13 record. The final stage starts from the detailed route (`PART_FINAL_FROM=eco` starts it from the ECO).
+- The partition's timing ECO (`make part-eco`) splits 47 clock nets by place, repairs slew and setup on extracted parasitics by sizing alone, and puts in hold cells at SS and FF, each beside the one pin that it drives. Runs 9 and 11 then routed every net again from a new global route, which lengthened the long wires (run 11: setup -186 ps, 463 slew pins). Since run 13 the ECO is incremental: only the new and changed cells move and only their nets are routed again, and hold cells may stand at pins behind long wires where the setup slack is 150 ps or more. Before routing it reads setup +3.9 ps and hold +8.0 ps at SS and FF. Its detailed route stopped at 959 markers, and at 610 once the clock nets that it routes again lost their double-spacing rule: the router does not clear the markers beside the rails and the clock wires that it kept, around the cells that the ECO legalized (run 13). The final stage starts from the detailed route (`PART_FINAL_FROM=eco` starts it from the ECO).
 - The partition's clock spreads over 129 ps (sign-off's skew figure) against 100 ps. The registers lie within 71 ps of each other at placement, but the SRAMs come up to 37 ps after the latest register. Hold repair at FF before routing was tried in runs 12 and 13 and is not used: its cells land ahead of the write data bus's four-bank fanout, and setup fell to -110 to -354 ps at global route.
 - Insertion delay and skew miss flat (`make clock-report` on run 12's layouts, run 13): 757.5 ps and 189.7 ps at SS against 600 and 100, and skew 143.2 ps at TT and 118.6 ps at FF. The latest pins are the spine's, which the top balances to the partitions' registers, and the partition's own tree takes about 317 ps against the plan's 250. Port clock latency, hold-buffer area (5.77%) and the SLVT share (8.63%) pass.
 - The top's whole sign-off run on run 12's layout (run 13, `build/signoff/txg_top`, recorded in `runs/signoff.csv`) passes 24 checks, among them DRC (no marker), routing, LVS (metal traced to pins), IR drop (1.53% on VDD, 1.64% on VSS), crossings, structure, power, bench, coverage and mutants. It is OPEN on setup (-45.0 ps at SS, 99 endpoints, and -43.0 ps on the stream output `tx0_tkeep[3]` behind three hold buffers), hold (-3.3 ps at TT, -19.5 ps at FF, 27 endpoints, scan hops in the device queues), 40 slew pins at SS, port-register skew (94.2 ps at SS against 47), the bench stream rate (0.855 against 0.9) and the partition's level. `make scan-shift-top` passes on its netlist (44 chains).
