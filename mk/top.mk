@@ -129,8 +129,8 @@ $(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
 $(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_SUMS)/extract.sum
 	$(call top_stage,extract)
 $(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
-  flow/top/corners.tcl flow/top/fences.tcl flow/top/pdn.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
-$(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl))
+  flow/top/corners.tcl flow/top/fences.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
+$(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl flow/common/reroute.tcl))
 # The final stage starts from the routing stage's database, whose sign-off
 # run is run 12; TOP_FINAL_FROM=eco_route starts it from the ECO's route,
 # which has not been routed to its end yet. The choice is kept in a file of

@@ -1,11 +1,12 @@
 # txg_top timing ECO on the routed database, first part: the north clock and
 # reset pins onto M5 tracks, the early port registers' clocks delayed, then
-# slew, setup and hold repaired on extracted parasitics. Every net then loses
-# its wire and gets a new global route; flow/top/eco_route.tcl routes them in
-# detail.
+# slew, setup and hold repaired on extracted parasitics. Only the new and
+# changed cells move, and only their nets get a new global route;
+# flow/top/eco_route.tcl then routes every net in detail along the guides.
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
 set_thread_count 8
+source $::env(FLOW_DIR)/top/fences.tcl
 
 set build_dir $::env(TOP_BUILD)
 set output_dir $build_dir/eco
@@ -28,7 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use_cells
 read_constraints
 set_estimates
-source $::env(FLOW_DIR)/top/fences.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/extract/txg_top.spef
 }
@@ -49,11 +49,18 @@ proc report_eco_timing {heading mode} {
 }
 report_eco_timing "before the ECO" w
 
+# The global router starts from the detailed route's guides, kept in the
+# database, and routes again only the nets that the ECO changes. Every cell's
+# master and place are kept, to find those nets.
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+set before_eco [cell_snapshot $block]
+
 # North pins on M5 tracks
 # The clock and reset pins were placed at the spine's centre off the M5
 # track grid, so their routed wires stood 12 nm from the pin shapes
-# (M5.S.1). Each pin moves to its nearest track, and its net is routed again
-# with the others.
+# (M5.S.1). A pin off its track moves to the nearest one, and its net loses
+# its wire.
 set m5 [[ord::get_db_tech] findLayer M5]
 set grid [$block findTrackGrid $m5]
 set track_xs [$grid getGridX]
@@ -72,8 +79,14 @@ foreach name {core_clk core_rst_n} {
       set layer [$box getTechLayer]
       set y_min [$box yMin]
       set y_max [$box yMax]
+      if {$best == $center} {
+        continue
+      }
       odb::dbBox_destroy $box
       odb::dbBox_create $bpin $layer [expr {$best - $half}] $y_min [expr {$best + $half}] $y_max
+      if {[[$bterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$bterm getNet] getWire]
+      }
       puts [format "ECO: %s from x %.3f to %.3f um" $name [ord::dbu_to_microns $center] [ord::dbu_to_microns $best]]
     }
   }
@@ -159,22 +172,43 @@ foreach entry $arrivals {
 }
 set clock_report [open $output_dir/port_clocks.txt w]
 puts $clock_report [format "%d port registers, mean clock arrival %.1f ps at SS" [llength $arrivals] $mean]
+# One BUFx4 took 11 ps off the earliest register's lead in run 11's ECO
+# (592.8 to 603.7 ps against a mean of 692.3), and the trim chains' BUFx4
+# take about 25 ps each at SS: a leaf gets a chain of them, one for each
+# 25 ps by which its earliest register leads the mean by more than 15 ps.
 set delayed 0
 dict for {net_name pins} $early_by_net {
   set sum_x 0
   set sum_y 0
+  set earliest $mean
   foreach pin $pins {
     lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
     incr sum_x $x
     incr sum_y $y
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
   }
   set count [llength $pins]
   set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-    -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_${delayed}_net
-  # The new net's name gets a number appended, so it is found from a sink.
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  puts $clock_report "$net_name: $count registers behind port_clock_delay_$delayed"
+  set stages [expr {max(1, int(round(($mean - $earliest - 15.0) / 25.0)))}]
+  set loads $pins
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name port_clock_delay_${delayed}_$stage
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    # The new buffer's and net's names get a number appended, so both are
+    # found from a sink, and the next buffer drives the new one's input.
+    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    $net setSigType CLOCK
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set loads [get_pins [$buffer getName]/A]
+  }
+  puts $clock_report [format "%s: %d registers, the earliest %.1f ps ahead, behind %d buffers (port_clock_delay_%d_*)" \
+    $net_name $count [expr {$mean - $earliest}] $stages $delayed]
   incr delayed
 }
 close $clock_report
@@ -182,56 +216,61 @@ puts "ECO: $delayed clock leaves with early port registers"
 report_eco_timing "after the port registers' clocks" a
 
 # Repairs
-# Setup is repaired by sizing, threshold and pin swaps alone, which keep
-# every net's extracted wire; new nets would have none. Hold cells stand at
+# Setup is repaired by sizing and threshold swaps alone, which keep every
+# net's extracted wire; new nets would have none. Pin swaps are left out:
+# they change a cell's nets without changing the cell. Hold cells stand at
 # their load pins.
 repair_design
 
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
-fix_hold_at_loads -margin 10 -report $output_dir/hold_fix.txt
+# A scan hop whose input pin is at the end of a long wire (70 to 80 ps of
+# slew at SS, 770 ps or more of setup slack) is taken where its setup slack
+# is at least 150 ps, as in the partition's ECO; without it, 18 endpoints
+# stayed at up to -54.8 ps at SS (run 14).
+fix_hold_at_loads -margin 10 -slow_setup 150 -report $output_dir/hold_fix.txt
 report_eco_timing "after hold repair, before legalization" a
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $output_dir/setup.rpt
 
+# Only the new and changed cells are legalized, with every other cell locked
+# in its place: the free rows and the fences as at every legalization here.
+set changed [changed_cells $block $before_eco]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_eco $name]
+      || [lindex [dict get $before_eco $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 move_into_rows
 join_fences
 detailed_placement -max_displacement $displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $changed] cells new or changed, [llength $locked] others locked while they were legalized"
 check_placement -verbose
 global_connect
+report_eco_timing "after legalization" a
 
-# Every net is routed again from a fresh global route, as in the routing
-# stage.
-puts "ECO: [destroy_signal_wires $block] nets to route again"
-
-# Power grid
-# The grid is built again from the floorplan's script, whose M7 to M9
-# straps changed after run 10 for IR drop. Its rails and its straps up to M6
-# come out as before.
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
+# The nets on the new and changed cells lose their wires and get a new global
+# route; the others keep their guides. A clock net routed again loses its
+# non-default rule (double spacing), as in the partition's ECO.
+lassign [destroy_changed_wires $block $before_eco] touched destroyed
+puts "ECO: $touched nets on new or changed cells, $destroyed wires taken off"
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
   }
 }
-set halo $partition_halo
-set partitions [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "txg_part"} {
-    dict set partitions [$inst getName] $inst
-  }
-}
-source $::env(FLOW_DIR)/top/pdn.tcl
-check_power_grid -net VDD
-check_power_grid -net VSS
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_iterations 50 -congestion_report_file $output_dir/congestion.rpt \
-  -allow_congestion -verbose
+puts "ECO: $relaxed clock nets to route again without their non-default rule"
+global_route -end_incremental -congestion_report_file $output_dir/congestion.rpt
 if {[file exists $output_dir/congestion.rpt] && [file size $output_dir/congestion.rpt] > 0} {
   write_db $output_dir/congested.odb
   error "ECO global route overflows, see $output_dir/congestion.rpt"

@@ -1,7 +1,8 @@
-# txg_top timing ECO, second part: detailed routing of every net from the
-# ECO's global route
+# txg_top timing ECO, second part: the detailed route of every net along the
+# guides kept in the database (flow/common/reroute.tcl)
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_route.tcl
+source $::env(FLOW_DIR)/common/reroute.tcl
 # Twelve threads, as in the routing stage, a fixed count, so that a run
 # repeats exactly
 set_thread_count 12
@@ -12,6 +13,7 @@ file mkdir $output_dir
 
 read_db $build_dir/eco/txg_top.odb
 set_estimates
+puts "ECO route: [destroy_wires_keep_guides [ord::get_db_block]] wires taken off"
 
 set attempt [route_eco [ord::get_db_block] $output_dir/eco_route.log $output_dir/drc.rpt]
 set violations [drt::detailed_route_num_drvs]

@@ -41,6 +41,76 @@ proc fenced_off {inst x y} {
   return 0
 }
 
+# The cells on a stream port's wire, between the port and the partition's
+# pin, belong in the port's column: buffers that the repairs add there (hold
+# cells, mostly) join its group before they are legalized. Left free, the
+# legalizer kept them out of the column, and in runs 12 and 13 two hold
+# buffers went to the far side of the partition, 132 um from both their pins
+# (tx0_tkeep[3] then missed setup by 43 ps and had the worst slew). A chain
+# is followed from the port through cells of one input and one output whose
+# nets have no other pin.
+proc one_input_one_output {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+      default {return 0}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+proc join_port_chains {} {
+  set block [ord::get_db_block]
+  set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match tx* [$bterm getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set group [$block findGroup [expr {$x < $die_center ? "ports_west" : "ports_east"}]]
+    if {$group eq "NULL"} {
+      return 0
+    }
+    set net [$bterm getNet]
+    set previous ""
+    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $previous && [[$inst getMaster] isCore] && [one_input_one_output $inst]} {
+          set next $inst
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      if {[$next getGroup] ne $group && ![$next isFixed]} {
+        if {[$next getGroup] ne "NULL"} {
+          [$next getGroup] removeInst $next
+        }
+        $group addInst $next
+        incr joined
+      }
+      set following "NULL"
+      foreach iterm [$next getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL"} {
+          set following $other
+        }
+      }
+      set previous $next
+      set net $following
+    }
+  }
+  return $joined
+}
+
 # Repair leaves buffers over the partitions and port buffers outside the
 # core, and the legalizer takes many minutes to search for their rows. They
 # first move to the nearest free rows (spine, channel or the columns at the
@@ -48,6 +118,7 @@ proc fenced_off {inst x y} {
 set partition_halo 1.08
 proc move_into_rows {} {
   set block [ord::get_db_block]
+  puts "[join_port_chains] cells on the stream ports' wires joined their columns"
   set core [$block getCoreArea]
   set halo [ord::microns_to_dbu $::partition_halo]
   set blocked {}
