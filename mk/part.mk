@@ -90,8 +90,8 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 # Timing ECO on the routed database, with its parasitics from a session of
 # their own: clock splits, repairs and hold cells, with only the changed
 # cells' nets taken off for a new route (eco_placed.odb), then the detailed
-# route of those nets (eco.odb). Its result is not used yet, so the final
-# stage starts from the detailed route unless PART_FINAL_FROM=eco.
+# route of every net along the kept guides (eco.odb), from which the final
+# stage starts.
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
 $(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
@@ -103,10 +103,10 @@ $(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flo
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco_route.log)
 
-# Filler, final database, netlist and parasitics, from the detailed route or,
-# with PART_FINAL_FROM=eco, from the timing ECO's route. The choice is kept in
-# a file of its own, so that a change of it reruns the stage.
-PART_FINAL_FROM ?= detail_route
+# Filler, final database, netlist and parasitics, from the timing ECO's route
+# or, with PART_FINAL_FROM=detail_route, from the detailed route. The choice
+# is kept in a file of its own, so that a change of it reruns the stage.
+PART_FINAL_FROM ?= eco
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))

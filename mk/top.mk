@@ -123,19 +123,20 @@ $(eval $(call top_openroad_stage,global_route,$(TOP_BUILD)/cts/txg_top.odb,flow/
 $(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.odb,flow/top/corners.tcl))
 
 # Timing ECO on the routed database, with its parasitics from a session of
-# their own: pins, clocks and repairs with a new global route (eco), then the
-# detailed route of every net (eco_route)
+# their own: pins, clocks and repairs, with only the changed cells' nets
+# routed again globally (eco), then the detailed route of every net along the
+# kept guides (eco_route)
 $(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
 $(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_SUMS)/extract.sum
 	$(call top_stage,extract)
 $(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
   flow/top/corners.tcl flow/top/fences.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
 $(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl flow/common/reroute.tcl))
-# The final stage starts from the routing stage's database, whose sign-off
-# run is run 12; TOP_FINAL_FROM=eco_route starts it from the ECO's route,
-# which has not been routed to its end yet. The choice is kept in a file of
-# its own, so that a change of it reruns the stage.
-TOP_FINAL_FROM ?= detail_route
+# The final stage starts from the timing ECO's route; TOP_FINAL_FROM=
+# detail_route starts it from the routing stage's database instead. The
+# choice is kept in a file of its own, so that a change of it reruns the
+# stage.
+TOP_FINAL_FROM ?= eco_route
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \
