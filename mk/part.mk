@@ -19,7 +19,7 @@ part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-final part-views
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-final part-views
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/scan_swap.odb
@@ -28,6 +28,7 @@ part-check: $(PART_BUILD)/check.ok
 part-cts: $(PART_BUILD)/cts.odb
 part-route: $(PART_BUILD)/detail_route.odb
 part-eco: $(PART_BUILD)/eco.odb
+part-eco2: $(PART_BUILD)/eco2.odb
 part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
@@ -87,21 +88,28 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 	  echo "check passed a rotated SRAM"; exit 1; fi
 	@grep "FAIL sram" $(PART_BUILD)/bad/check.txt && grep -q "^checked:" $(PART_BUILD)/bad/check.txt
 
-# Timing ECO on the routed database, with its parasitics from a session of
-# their own: clock splits, repairs and hold cells, with only the changed
-# cells' nets taken off for a new route (eco_placed.odb), then the detailed
-# route of every net along the kept guides (eco.odb), from which the final
-# stage starts.
+# Timing ECO rounds on the routed database, each with the parasitics of the
+# route before it from a session of their own: clock splits, repairs and hold
+# cells, with only the changed cells' nets routed again globally
+# (ROUND_placed.odb), then the detailed route of every net along the kept
+# guides (ROUND.odb). The first round (eco) starts from the detailed route,
+# the second (eco2) from the first round's route.
+# $(call part_eco_round,ROUND,FROM)
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
-$(PART_BUILD)/detail_route.spef: $(PART_BUILD)/detail_route.odb $(PART_SUMS)/extract.sum
-	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract.log)
 $(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/common/eco_repair.tcl flow/common/clock_split.tcl flow/part/layers.tcl \
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
-$(PART_BUILD)/eco_placed.odb: $(PART_BUILD)/detail_route.odb $(PART_BUILD)/detail_route.spef $(PART_SUMS)/eco.sum
-	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco.log)
-$(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
-$(PART_BUILD)/eco.odb: $(PART_BUILD)/eco_placed.odb $(PART_SUMS)/eco_route.sum
-	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco_route.log)
+$(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/common/eco_route.tcl flow/common/reroute.tcl \
+  flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
+define part_eco_round
+$(PART_BUILD)/$(2).spef: $(PART_BUILD)/$(2).odb $(PART_SUMS)/extract.sum
+	$$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_$(2).log,EXTRACT_FROM=$(2))
+$(PART_BUILD)/$(1)_placed.odb: $(PART_BUILD)/$(2).odb $(PART_BUILD)/$(2).spef $(PART_SUMS)/eco.sum
+	$$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/$(1).log,ECO_FROM=$(2) ECO_NAME=$(1))
+$(PART_BUILD)/$(1).odb: $(PART_BUILD)/$(1)_placed.odb $(PART_SUMS)/eco_route.sum
+	$$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/$(1)_route.log,ECO_NAME=$(1))
+endef
+$(eval $(call part_eco_round,eco,detail_route))
+$(eval $(call part_eco_round,eco2,eco))
 
 # Filler, final database, netlist and parasitics, from the timing ECO's route
 # or, with PART_FINAL_FROM=detail_route, from the detailed route. The choice

@@ -122,6 +122,118 @@ proc fix_hold_at_loads {args} {
   return $total
 }
 
+# Slew by sizing alone. In an ECO session repair_design works on wire-load
+# models (EST-0027), since the nets carry extracted parasitics and no
+# estimate: on the partition it counted 17 nets and changed none, and the
+# routed ECO kept 38 pins over the limit, the write data bus's BUFx2 and BUFx3
+# to the far banks among them (run 14). Here the driver of each net with a pin
+# over the limit takes the next larger drive of its own cell, in rounds, on
+# the extracted wire.
+proc larger_drive {master_name} {
+  if {![regexp {^(.*x)(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master_name -> stem point size fast suffix]} {
+    return ""
+  }
+  set now [expr {$point eq "p" ? "0.$size" : $size}]
+  set best ""
+  set best_size 0
+  foreach candidate [get_lib_cells ${stem}*$suffix] {
+    set name [get_name $candidate]
+    if {![regexp {^(.*x)(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> c_stem c_point c_size c_fast c_suffix]
+        || $c_stem ne $stem || $c_suffix ne $suffix || [get_property $candidate dont_use]} {
+      continue
+    }
+    set value [expr {$c_point eq "p" ? "0.$c_size" : $c_size}]
+    if {$value > $now && ($best eq "" || $value < $best_size)} {
+      set best $name
+      set best_size $value
+    }
+  }
+  return $best
+}
+proc size_slew_drivers {args} {
+  array set option {-rounds 3 -split_cell BUFx8_ASAP7_75t_R -report ""}
+  array set option $args
+  set total 0
+  set split 0
+  for {set round 1} {$round <= $option(-rounds)} {incr round} {
+    # Each driver of a signal net with pins over the limit, with those pins
+    set drivers [dict create]
+    set over [dict create]
+    set listing /tmp/eco_slew_violators.[pid].txt
+    report_check_types -max_slew -violators > $listing
+    set stream [open $listing]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    file delete $listing
+    foreach line $lines {
+      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        error "slew sizing: pin $name of the slew report not found"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output"} {
+          set cell [get_cells -of_objects $other]
+          dict set drivers [get_full_name $cell] $cell
+          if {[get_property $pin direction] eq "input"} {
+            dict lappend over [get_full_name $cell] $pin
+          }
+        }
+      }
+    }
+    # The next larger drive; where there is none, a buffer at the far pins'
+    # centre drives them (the scan enable's BUFx24 on 84 pins, over the
+    # limit at FF alone, at the end of its wire)
+    set resized 0
+    set inserted 0
+    dict for {name cell} $drivers {
+      set larger [larger_drive [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        incr resized
+      } elseif {[dict exists $over $name]} {
+        set pins [lsort -unique [dict get $over $name]]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+          lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength $pins]
+        insert_buffer -buffer_cell $option(-split_cell) -load_pins $pins \
+          -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+          -buffer_name slew_split_$split -net_name slew_split_${split}_net
+        incr split
+        incr inserted
+      }
+    }
+    set message "slew round $round: [dict size $drivers] drivers of nets over the limit, $resized resized,\
+      $inserted buffers at the far pins"
+    puts $message
+    if {$option(-report) ne ""} {
+      set stream [open $option(-report) a]
+      puts $stream $message
+      close $stream
+    }
+    incr total [expr {$resized + $inserted}]
+    if {$resized + $inserted == 0} {
+      break
+    }
+  }
+  return $total
+}
+
 # Every signal and clock net loses its wire, for a new global route
 proc destroy_signal_wires {block} {
   set destroyed 0

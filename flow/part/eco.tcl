@@ -3,7 +3,9 @@
 # repaired on extracted parasitics, hold with delay cells at the load pins.
 # Only the new and changed cells move, and only their nets lose their wires
 # and get a new global route; flow/part/eco_route.tcl routes them in detail.
-# The flow's other stages repair at SS alone, where hold is easiest.
+# The flow's other stages repair at SS alone, where hold is easiest. A round
+# (ECO_NAME, set by make: eco, eco2) starts from the detailed route or from
+# the round before (ECO_FROM) and its extracted parasitics.
 set open_fast_corner 1
 source [file dirname [info script]]/../common/open.tcl
 source [file dirname [info script]]/settings.tcl
@@ -11,7 +13,9 @@ source [file dirname [info script]]/../common/eco_repair.tcl
 source [file dirname [info script]]/../common/clock_split.tcl
 set_thread_count 8
 
-read_db build/part/detail_route.odb
+set from $::env(ECO_FROM)
+set round $::env(ECO_NAME)
+read_db build/part/$from.odb
 set_dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/txg_part_func.sdc
@@ -21,11 +25,11 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/layers.tcl
 
 # One set of extraction rules serves both corners.
-read_spef -corner ss build/part/detail_route.spef
-read_spef -corner ff build/part/detail_route.spef
+read_spef -corner ss build/part/$from.spef
+read_spef -corner ff build/part/$from.spef
 # Worst slacks and setup TNS under a heading, in the ECO's timing report
 proc report_eco_timing {heading mode} {
-  set report build/part/reports/eco_timing.txt
+  set report build/part/reports/${::round}_timing.txt
   set stream [open $report $mode]
   puts $stream $heading
   close $stream
@@ -48,20 +52,22 @@ set before_eco [cell_snapshot $block]
 # sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here), and
 # branch nets whose wire takes more than 30 ps to a sink, are split by place
 # (flow/common/clock_split.tcl).
-set splits [split_clock_nets 55 30 build/part/reports/eco_clock_split.txt]
+set splits [split_clock_nets 55 30 build/part/reports/${round}_clock_split.txt]
 puts "ECO: $splits clock leaves split"
 global_connect
 
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net's extracted wire; new nets would have none.
 repair_design
+file delete build/part/reports/${round}_slew_sizing.txt
+size_slew_drivers -report build/part/reports/${round}_slew_sizing.txt
 # Pin swaps are left out: they change a cell's nets without changing the cell.
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
 # A pin at the end of a long wire is taken too where it has 150 ps of setup
 # slack: a scan hop, or a staging entry's tag flop behind its input port's
 # hold cells. Each hold cell stands at its pin, so it drives no wire.
-fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/eco_hold_fix.txt
+fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/${round}_hold_fix.txt
 puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
   [legalize_changed_cells $block $before_eco] others locked while they were legalized"
 check_placement -verbose
@@ -84,6 +90,6 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $relaxed clock nets to route again without their non-default rule"
-global_route -end_incremental -congestion_report_file build/part/reports/eco_congestion.rpt
-write_guides build/part/reports/eco.guide
-write_db build/part/eco_placed.odb
+global_route -end_incremental -congestion_report_file build/part/reports/${round}_congestion.rpt
+write_guides build/part/reports/$round.guide
+write_db build/part/${round}_placed.odb
