@@ -271,8 +271,10 @@ proc changed_cells {block snapshot} {
 }
 
 # The new and resized cells are legalized with every other cell locked in
-# its place, then the others are unlocked again.
-proc legalize_changed_cells {block snapshot} {
+# its place, then the others are unlocked again. A level's own steps before
+# legalization (the top's free rows and fences) come as a script, and its
+# bound on displacement as detailed_placement's argument.
+proc legalize_changed_cells {block snapshot {prepare ""} {displacement ""}} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -283,7 +285,14 @@ proc legalize_changed_cells {block snapshot} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  detailed_placement
+  if {$prepare ne ""} {
+    uplevel #0 $prepare
+  }
+  if {$displacement ne ""} {
+    detailed_placement -max_displacement $displacement
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -310,4 +319,27 @@ proc destroy_changed_wires {block snapshot} {
     }
   }
   return [list [dict size $nets] $destroyed]
+}
+
+# The nets on the new and changed cells lose their wires and get a new global
+# route; the others keep their guides. A clock net routed again loses its
+# non-default rule (double spacing): with it, the partition's router left 959
+# markers that no pass reduced, most of them on the tag table's split read
+# clocks and beside the rails (run 13). Stops where the route overflows.
+proc route_changed_nets {block snapshot congestion_report} {
+  lassign [destroy_changed_wires $block $snapshot] touched destroyed
+  puts "ECO: $touched nets on new or changed cells, $destroyed wires taken off"
+  set relaxed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr relaxed
+    }
+  }
+  puts "ECO: $relaxed clock nets to route again without their non-default rule"
+  file delete $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    error "ECO global route overflows, see $congestion_report"
+  }
 }

@@ -76,20 +76,7 @@ report_eco_timing "after the ECO's repairs, before routing" a
 
 # Run 11 routed every net again: the new route was 4% longer, and the write
 # select nets came out with up to 812 ps of slew. Now the other nets keep
-# their wires.
-lassign [destroy_changed_wires $block $before_eco] touched destroyed
-puts "ECO: $touched nets on new or changed cells, $destroyed wires taken off"
-# A clock net routed again loses its non-default rule (double spacing): with
-# it, the router left 959 markers that no pass reduced, most of them on the
-# tag table's split read clocks and beside the rails (run 13).
-set relaxed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-}
-puts "ECO: $relaxed clock nets to route again without their non-default rule"
-global_route -end_incremental -congestion_report_file build/part/reports/${round}_congestion.rpt
+# their guides.
+route_changed_nets $block $before_eco build/part/reports/${round}_congestion.rpt
 write_guides build/part/reports/$round.guide
 write_db build/part/${round}_placed.odb

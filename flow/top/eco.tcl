@@ -221,6 +221,8 @@ report_eco_timing "after the port registers' clocks" a
 # they change a cell's nets without changing the cell. Hold cells stand at
 # their load pins.
 repair_design
+file delete $output_dir/slew_sizing.txt
+size_slew_drivers -report $output_dir/slew_sizing.txt
 
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
@@ -235,45 +237,12 @@ report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew c
 
 # Only the new and changed cells are legalized, with every other cell locked
 # in its place: the free rows and the fences as at every legalization here.
-set changed [changed_cells $block $before_eco]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_eco $name]
-      || [lindex [dict get $before_eco $name] 0] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-move_into_rows
-join_fences
-detailed_placement -max_displacement $displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO: [llength $changed] cells new or changed, [llength $locked] others locked while they were legalized"
+# Their nets then get a new global route.
+puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
+  [legalize_changed_cells $block $before_eco {move_into_rows; join_fences} $displacement] others locked while\
+  they were legalized"
 check_placement -verbose
 global_connect
-report_eco_timing "after legalization" a
-
-# The nets on the new and changed cells lose their wires and get a new global
-# route; the others keep their guides. A clock net routed again loses its
-# non-default rule (double spacing), as in the partition's ECO.
-lassign [destroy_changed_wires $block $before_eco] touched destroyed
-puts "ECO: $touched nets on new or changed cells, $destroyed wires taken off"
-set relaxed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-}
-puts "ECO: $relaxed clock nets to route again without their non-default rule"
-global_route -end_incremental -congestion_report_file $output_dir/congestion.rpt
-if {[file exists $output_dir/congestion.rpt] && [file size $output_dir/congestion.rpt] > 0} {
-  write_db $output_dir/congested.odb
-  error "ECO global route overflows, see $output_dir/congestion.rpt"
-}
+route_changed_nets $block $before_eco $output_dir/congestion.rpt
 write_guides $output_dir/txg_top.guide
 write_db $output_dir/txg_top.odb
