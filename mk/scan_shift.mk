@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_PART_NETLIST ?= build/signoff/txg_part/layout/final.v
 SCAN_SHIFT_TOP_NETLIST ?= build/signoff/txg_top/layout/final.v
-SCAN_SHIFT_PART_REPORT ?= build/part/scan_stitch.log
+SCAN_SHIFT_PART_REPORT ?= build/part/stitch.log
 SCAN_SHIFT_TOP_REPORT ?= build/top/scan_chains.rpt
 SCAN_SHIFT_LIMIT ?= 1200
 
