@@ -218,5 +218,35 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 610 router markers
      -
      - "the top's whole sign-off, the clock report and scan shift on run 12, and incremental ECOs"
+   * - 14
+     - ``txg_part``, first ECO round, every net routed along the kept guides
+     - ECO, detailed route, final, views; whole sign-off run (fails)
+     - -31.9 (sign-off)
+     - -105.9
+     - -21.6 at FF (sign-off)
+     -
+     - 0 router markers, DRC 0
+     - 7,781
+     - "the partition's ECO routed along the kept guides, ECO rounds, and the top rebuilt on it"
+   * - 14
+     - ``txg_part``, second ECO round (not used)
+     - ECO, detailed route, final; sign-off run outside the build
+     - +6.2 (sign-off)
+     - 0
+     - -73.5 at SS (sign-off)
+     -
+     - 0 router markers, DRC 0
+     - 7,856
+     - "the partition's ECO routed along the kept guides, ECO rounds, and the top rebuilt on it"
+   * - 14
+     - ``txg_top``, rebuilt on the first round's partition views, incremental ECO
+     - ECO route, final, GDS; whole sign-off run (fails), flat timing, clock report, scan shift
+     - -7.0 (sign-off)
+     - -45.9
+     - -1.3 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC 0
+     - 8,508
+     - "the partition's ECO routed along the kept guides, ECO rounds, and the top rebuilt on it"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 7, drawn by ``flow/part/image.tcl``) ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 12, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 14, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 14, drawn by ``flow/top/image.tcl``).

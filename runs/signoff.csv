@@ -2,31 +2,31 @@ name,figure,value
 txg_part,bench_beats_per_cycle,0.855
 txg_part,bench_cycles,5313
 txg_part,bench_whole_burst_beats_per_cycle,0.746
-txg_part,cell_area_um2,7439.5
+txg_part,cell_area_um2,7781.24
 txg_part,core_area_um2,32592
 txg_part,die_area_um2,34040.2
 txg_part,excepted_endpoints,0
 txg_part,exceptions,2
-txg_part,hold_slack_ns,-0.037141
+txg_part,hold_slack_ns,-0.021615
 txg_part,period_ns,0.94118
-txg_part,power_mw,70.0959
-txg_part,setup_slack_ns,-0.040103
+txg_part,power_mw,70.3279
+txg_part,setup_slack_ns,-0.031881
 txg_part,synth_cells,39910
 txg_part,timed_endpoints,40044
-txg_part,wire_length_um,487175
+txg_part,wire_length_um,493959
 txg_top,bench_beats_per_cycle,0.855
 txg_top,bench_cycles,5313
 txg_top,bench_whole_burst_beats_per_cycle,0.746
-txg_top,cell_area_um2,9087.87
+txg_top,cell_area_um2,8508.23
 txg_top,core_area_um2,172832
 txg_top,die_area_um2,181231
 txg_top,excepted_endpoints,2342
 txg_top,exceptions,16
-txg_top,hold_slack_ns,-0.019501
+txg_top,hold_slack_ns,-0.001318
 txg_top,max_delays_ns,10.9412
 txg_top,period_ns,0.94118
-txg_top,power_mw,310.745
-txg_top,setup_slack_ns,-0.044956
+txg_top,power_mw,305.791
+txg_top,setup_slack_ns,-0.006977
 txg_top,synth_cells,28847
 txg_top,timed_endpoints,54456
-txg_top,wire_length_um,962910
+txg_top,wire_length_um,925917
