@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS from the repository (run 14), each through a timing ECO on its routed database that routes every net again along the guides that the database keeps. The partition's whole sign-off run (run 14, recorded in `runs/signoff.csv`) passes 23 checks, DRC, routing (no marker), LVS (metal traced to pins), IR drop, clocks (clock slew and port-register skew) and crossings among them, and is open on setup (-31.9 ps at SS, 5 endpoints), hold (-7.2 ps at SS, -17.4 ps at TT, -21.6 ps at FF, 89 endpoints) and 38 slew pins at SS and 31 at FF. The top, rebuilt on that partition's views, passes 24 checks in its whole sign-off run (run 14, recorded), DRC, routing, LVS, IR drop (1.66%), clocks and crossings among them, and is open on setup (-7.0 ps at SS, 15 endpoints), hold (-1.3 ps at FF, one endpoint), 2 slew pins (321.2 ps against 320), the bench stream rate (0.855 against 0.9) and the partition's level. Flat across both levels (run 14), setup is -7.0 ps at SS and hold -7.2 ps at SS and -21.6 ps at FF, inside the partitions, and insertion delay 641.2 ps and skew 127.0 ps at SS against 600 and 100 (TT and FF pass). A second ECO round for the partition (`make part-eco2`, with slew repaired by sizing on the extracted wire) is in the flow and was routed once as an experiment, but is not yet the partition's final layout, so the top has not been built on it. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS from the repository (run 14), each through a timing ECO on its routed database that routes every net again along the guides that the database keeps. The partition's whole sign-off run (run 14, recorded in `runs/signoff.csv`) passes 23 checks, DRC, LVS (metal traced to pins), IR drop and crossings among them; routing (no marker) and clocks (clock slew and port-register skew) pass every item and failed only on pending rows with nothing left under them, which are removed. It is open on setup (-31.9 ps at SS, 5 endpoints), hold (-7.2 ps at SS, -17.4 ps at TT, -21.6 ps at FF, 89 endpoints) and 38 slew pins at SS and 31 at FF. The top, rebuilt on that partition's views, passes 24 checks in its whole sign-off run (run 14, recorded), DRC, routing, LVS, IR drop (1.66%) and crossings among them, and clocks on every item (its stale pending row is removed); it is open on setup (-7.0 ps at SS, 15 endpoints), hold (-1.3 ps at FF, one endpoint), 2 slew pins (321.2 ps against 320), the bench stream rate (0.855 against 0.9) and the partition's level. Flat across both levels (run 14), setup is -7.0 ps at SS and hold -7.2 ps at SS and -21.6 ps at FF, inside the partitions, and insertion delay 641.2 ps and skew 127.0 ps at SS against 600 and 100 (TT and FF pass). A second ECO round for the partition (`make part-eco2`, with slew repaired by sizing on the extracted wire) is in the flow and was routed once as an experiment, but is not yet the partition's final layout, so the top has not been built on it. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -68,10 +68,10 @@ The full list, with figures, is `signoff/pending`. In short:
 
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (record "Run 4: stream rate against the edge-6 bound").
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
-- The partition's whole sign-off run on the first ECO round's layout (run 14, recorded) passes equivalence, gate-level simulation, crossings, DRC, routing (no marker), LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop (0.43%), power, placement, macros and clocks: clock slew (51.4 ps at TT against 60) and port-register skew (39.5 ps against 47) pass since the ECO's clock splits. It is open on setup at SS (-31.9 ps, 5 endpoints, `host_rd_tag` into the staging entries' tag flops behind their hold cells), hold at SS (-7.2 ps, 6), TT (-17.4 ps, 20) and FF (-21.6 ps, 89: scan hops whose launching clock came out 30 ps earlier once its split leaf was routed), and slew (38 pins at SS on the write data bus's small buffers, 31 at FF on the scan enable's far pins).
+- The partition's whole sign-off run on the first ECO round's layout (run 14, recorded) passes equivalence, gate-level simulation, crossings, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), the grid, IR drop (0.43%), power, placement and macros; routing (no marker) and clocks pass every item and failed only on their stale pending rows, now removed: clock slew (51.4 ps at TT against 60) and port-register skew (39.5 ps against 47) pass since the ECO's clock splits. It is open on setup at SS (-31.9 ps, 5 endpoints, `host_rd_tag` into the staging entries' tag flops behind their hold cells), hold at SS (-7.2 ps, 6), TT (-17.4 ps, 20) and FF (-21.6 ps, 89: scan hops whose launching clock came out 30 ps earlier once its split leaf was routed), and slew (38 pins at SS on the write data bus's small buffers, 31 at FF on the scan enable's far pins).
 - The partition's timing ECO (`make part-eco`) splits clock nets by place, repairs slew and setup by sizing on extracted parasitics, puts in hold cells at SS and FF at the pins that they drive, legalizes only the new and changed cells, and routes every net again along the guides that the database keeps, which ends with no marker (run 14). The final stage starts from it (`PART_FINAL_FROM=detail_route` starts it from the detailed route). Since run 14 the ECO runs in rounds (`make part-eco2` adds a second, from the first round's extracted route) and repairs slew by resizing drivers, since `repair_design` works on wire-load models in an ECO session and changed nothing. A second round, routed once (run 14, not used), passed setup and left 3 slew pins, but its clock split put a buffer on one tag's read clock, so hold fell to -73.5 ps at SS: a split belongs in the first round, or its nets need an estimate before the hold repair. The flow at this commit also sizes for slew in the first round, which no routed run has done yet.
 - Insertion delay and skew miss flat at SS (`make clock-report`, run 14): 641.2 ps against 600 and 127.0 ps against 100, from the spine's host router read buffers (latest) to a partition's aligner registers (earliest); TT and FF pass. The partition's own tree takes about 319 ps against the plan's 250. Port clock latency, hold-buffer area (4.44%) and the SLVT share (7.96%) pass.
-- The top, rebuilt in run 14 on the first ECO round's partition views, passes 24 checks in its whole sign-off run (`build/signoff/txg_top`, recorded in `runs/signoff.csv`), among them DRC (no marker on the 368 windows the deck ran on), routing, LVS (metal traced to pins), IR drop (1.53% on VDD, 1.66% on VSS), clocks (port-register skew 35.9 ps against 47), crossings, structure, power, bench, coverage and mutants. It is open on setup (-7.0 ps at SS, 15 endpoints, `host_rvalid` and `host_rid` to the host router's clock gate enables), hold (-1.3 ps at FF, one endpoint), 2 slew pins (321.2 ps against 320), the bench stream rate (0.855 against 0.9) and the partition's level. Its final stage starts from its own timing ECO (`make top-eco top-eco-route`), which is incremental like the partition's and routes every net along the kept guides (no marker). `make scan-shift-top` passes on run 14's netlists (44 chains), as does `make scan-shift-part` (8 chains).
+- The top, rebuilt in run 14 on the first ECO round's partition views, passes 24 checks in its whole sign-off run (`build/signoff/txg_top`, recorded in `runs/signoff.csv`), among them DRC (no marker on the 368 windows the deck ran on), routing, LVS (metal traced to pins), IR drop (1.53% on VDD, 1.66% on VSS), crossings, structure, power, bench, coverage and mutants; clocks passes every item (port-register skew 35.9 ps against 47) and failed only on its stale pending row, now removed. It is open on setup (-7.0 ps at SS, 15 endpoints, `host_rvalid` and `host_rid` to the host router's clock gate enables), hold (-1.3 ps at FF, one endpoint), 2 slew pins (321.2 ps against 320), the bench stream rate (0.855 against 0.9) and the partition's level. Its final stage starts from its own timing ECO (`make top-eco top-eco-route`), which is incremental like the partition's and routes every net along the kept guides (no marker). `make scan-shift-top` passes on run 14's netlists (44 chains), as does `make scan-shift-part` (8 chains).
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
 - Flat timing (`make flat-timing`) on both levels' run-14 sign-off netlists and parasitics fails on setup (-7.0 ps at SS, 19 endpoints, among them each partition's `write_select[3]` to bank 0 at -5.8 ps, which passes in the partition's own run) and on hold (-7.2 ps at SS, -21.6 ps at FF, 398 endpoints inside the partitions). Its parasitics item passes and counts the drivers that have no load (the trees' `clkload` dummy-load cells and 7 unread input ports) apart. `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it does.
 - The top of run 14 was built on the views of the partition's first ECO round as commit `23e7a8c` made it. At this commit the first round also sizes for slew, so `make` would build the partition's ECO again and then the top, in about three and a half hours.
