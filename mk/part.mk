@@ -114,7 +114,7 @@ $(eval $(call part_eco_round,eco2,eco))
 # Filler, final database, netlist and parasitics, from the timing ECO's route
 # or, with PART_FINAL_FROM=detail_route, from the detailed route. The choice
 # is kept in a file of its own, so that a change of it reruns the stage.
-PART_FINAL_FROM ?= eco
+PART_FINAL_FROM ?= eco2
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))

@@ -51,9 +51,16 @@ set before_eco [cell_snapshot $block]
 # Clock leaves whose register pins see more than 55 ps of slew at SS (the
 # sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here), and
 # branch nets whose wire takes more than 30 ps to a sink, are split by place
-# (flow/common/clock_split.tcl).
-set splits [split_clock_nets 55 30 build/part/reports/${round}_clock_split.txt]
-puts "ECO: $splits clock leaves split"
+# (flow/common/clock_split.tcl). Only the first round (from the detailed
+# route) splits: a later round's hold repair would read a split net's
+# clock on an estimated wire, and its route then moved one tag's read clock
+# by 70 ps (run 14's second-round trial, hold -73.5 ps at SS).
+if {$from eq "detail_route"} {
+  set splits [split_clock_nets 55 30 build/part/reports/${round}_clock_split.txt]
+  puts "ECO: $splits clock leaves split"
+} else {
+  puts "ECO: no clock leaf split in a round after the first"
+}
 global_connect
 
 # Setup is repaired by sizing and threshold swaps alone, which keep every
