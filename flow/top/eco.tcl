@@ -221,6 +221,60 @@ report_eco_timing "after the port registers' clocks" a
 # they change a cell's nets without changing the cell. Hold cells stand at
 # their load pins.
 repair_design
+
+# Partition pins over the slew limit
+# size_slew_drivers finds a pin by its escaped name, which misses the bus
+# bits of a partition's pins (u_part3/scan_in[2]), so the drivers of those
+# pins take the next larger drive here first, or, at the largest, a buffer
+# at the pin. At a limit of 300 ps, run 14's scan inputs needed the buffer.
+proc partition_pins_over_slew {} {
+  set listing $::output_dir/partition_slew.txt
+  report_check_types -max_slew -violators > $listing
+  set stream [open $listing]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(u_part[0-9]/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "ECO: partition pin $name of the slew report not found"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set pin_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [partition_pins_over_slew]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $other]
+      set larger [larger_drive [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        puts "ECO: [get_full_name $cell] to $larger for [get_full_name $pin]"
+      } else {
+        lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name partition_slew_$pin_buffers -net_name partition_slew_${pin_buffers}_net
+        puts "ECO: a buffer at [get_full_name $pin]"
+        incr pin_buffers
+      }
+    }
+  }
+}
+if {[llength [partition_pins_over_slew]] > 0} {
+  error "ECO: partition pins still over the slew limit"
+}
 file delete $output_dir/slew_sizing.txt
 size_slew_drivers -report $output_dir/slew_sizing.txt
 
