@@ -111,10 +111,19 @@ endef
 $(eval $(call part_eco_round,eco,detail_route))
 $(eval $(call part_eco_round,eco2,eco))
 
-# Filler, final database, netlist and parasitics, from the timing ECO's route
-# or, with PART_FINAL_FROM=detail_route, from the detailed route. The choice
-# is kept in a file of its own, so that a change of it reruns the stage.
-PART_FINAL_FROM ?= eco2
+# Slew on the second round's route: drivers of nets over the limit take the
+# SLVT flavour, which keeps every wire (eco2_slew.odb)
+$(PART_BUILD)/eco2.spef: $(PART_BUILD)/eco2.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2.log,EXTRACT_FROM=eco2)
+$(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl $(PART_FUNC_SDC) $(FLOW_COMMON)))
+$(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PART_SUMS)/slew_swap.sum
+	$(call part_openroad,flow/part/slew_swap.tcl,$(PART_BUILD)/eco2_slew.log,SLEW_FROM=eco2)
+
+# Filler, final database, netlist and parasitics, from the second ECO round's
+# route with its slew swaps or, with PART_FINAL_FROM=detail_route, eco or
+# eco2, from that stage. The choice is kept in a file of its own, so that a
+# change of it reruns the stage.
+PART_FINAL_FROM ?= eco2_slew
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))

@@ -1,0 +1,79 @@
+# txg_part drivers of nets over the slew limit swapped to SLVT on the routed database
+source [file dirname [info script]]/../common/platform.tcl
+source $platform_dir/liberty_suppressions.tcl
+set_thread_count 4
+
+define_corners ss tt ff
+foreach corner {ss tt ff} {
+  foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+set from $::env(SLEW_FROM)
+read_db build/part/$from.odb
+foreach corner {ss tt ff} {
+  read_spef -corner $corner build/part/$from.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/txg_part_func.sdc
+set_propagated_clock [all_clocks]
+
+# A flavour keeps the cell's footprint and pins, so every wire stays as
+# routed. Run 15's second ECO round left one BUFx10 on the write data bus
+# 0.9 ps over the limit at FF, on 3 of its 69 loads.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open build/part/reports/${from}_slew_swap.txt w]
+for {set round 1} {$round <= 3} {incr round} {
+  set listing build/part/reports/${from}_slew_violators.txt
+  report_check_types -max_slew -violators > $listing
+  set stream [open $listing]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+      continue
+    }
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      error "slew swap: no instance in pin name $name"
+    }
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "slew swap: instance $inst_name of the slew report not found"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+
+  set swapped 0
+  dict for {name driver} $drivers {
+    set master [$driver getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] _ASAP7_75t_SL faster_name]} {
+      puts $report "round $round: $name ([$master getName]) has no faster flavour"
+      continue
+    }
+    set faster [$db findMaster $faster_name]
+    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+      error "slew swap: $faster_name does not match the footprint of [$master getName]"
+    }
+    $driver swapMaster $faster
+    puts $report "round $round: $name [$master getName] to $faster_name"
+    incr swapped
+  }
+  puts $report "round $round: [dict size $drivers] drivers of nets over the limit, $swapped swapped"
+  flush $report
+  if {$swapped == 0} {
+    break
+  }
+}
+report_check_types -max_slew -violators > build/part/reports/${from}_slew_violators.txt
+close $report
+
+write_db build/part/${from}_slew.odb
