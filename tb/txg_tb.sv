@@ -831,6 +831,71 @@ module txg_tb;
     finish_run();
   endtask
 
+  task automatic wait_enabled(bit [31:0] enable);
+    bit held;
+    int count;
+    count = 0;
+    do begin
+      wait_core(10);
+      count += 10;
+      held = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (pending[p].size() != 0) held = 1;
+        for (int q = 0; q < QUEUES; q++) begin
+          if (enable[q] && expected[p][q].size() != 0) held = 1;
+        end
+      end
+    end while (held && count < 3000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (enable[q] && expected[p][q].size() != 0) begin
+          bench::fail($sformatf("tx%0d: %0d packets of enabled queue %0d held with QUEUE_ENABLE 0x%08h",
+                                p, expected[p][q].size(), q, enable));
+        end
+      end
+    end
+  endtask
+
+  // Every queue enabled against each queue whose number differs from it in one bit, and the reverse, on all
+  // ports. A disabled queue collects two packets, which form a list when it is enabled again.
+  task automatic queue_sweep();
+    bit [31:0] patterns[5] = '{32'h5555_5555, 32'h3333_3333, 32'h0f0f_0f0f, 32'h00ff_00ff, 32'h0000_ffff};
+    bit [31:0] enable;
+
+    // Device pools of 40, so that the disabled queues' 32 reads leave room for the rest
+    for (int p = 0; p < PORTS; p++) bench::pool_write(p, 32'h0000_2818, 1);
+
+    for (int n = 0; n < 10; n++) begin
+      enable = n % 2 ? ~patterns[n / 2] : patterns[n / 2];
+      for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, enable);
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (k == 0 || !enable[q]) begin
+            for (int p = 0; p < PORTS; p++) bench::send_packet(p, q, 1, 16 + 4 * ((q + 3 * k + p) % 12), (q + k) % 8);
+          end
+        end
+      end
+
+      wait_enabled(enable);
+
+      // One more packet on each enabled queue, whose list has emptied but still names its last tag, which a
+      // disabled queue may hold now
+      for (int q = 0; q < QUEUES; q++) begin
+        if (enable[q]) begin
+          for (int p = 0; p < PORTS; p++) bench::send_packet(p, q, 1, 20 + 4 * ((q + p) % 10), q % 8);
+        end
+      end
+      wait_enabled(enable);
+
+      // Time for a disabled queue to start wrongly, then its packets leave in order
+      wait_core(100);
+      for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, 32'hffff_ffff);
+      bench::drain(4000);
+    end
+
+    for (int p = 0; p < PORTS; p++) bench::pool_write(p, POOL_RESET, 1);
+  endtask
+
   // registers: decoding, pools, queue enables, flags and the descriptor overflow
   task automatic run_registers();
     bit [11:0] unnamed[6] = '{12'h00c, 12'h0fc, 12'h11c, 12'h13c, 12'h180, 12'hffc};
@@ -939,7 +1004,28 @@ module txg_tb;
     $display("%0d of 6 packets of queue 9 left after it was disabled", 6 - expected[2][9].size());
     bench::queue_enable_write(2, 32'hffff_ffff);
     bench::drain(8000);
+
+    queue_sweep();
+    stale_tail();
     finish_run();
+  endtask
+
+  // A disabled queue's list that starts at the tag an emptied queue still names as its last, then a packet on
+  // the emptied queue. Each port gives the same tag to a packet whenever all of its tags are free.
+  task automatic stale_tail();
+    for (int p = 0; p < PORTS; p++) bench::send_packet(p, 3, 1, 100, 0);
+    bench::drain(4000);
+    wait_core(20);
+    for (int p = 0; p < PORTS; p++) begin
+      bench::queue_enable_write(p, ~(32'h1 << 11));
+      bench::send_packet(p, 11, 1, 120, 1);
+      bench::send_packet(p, 11, 0, 140, 2);
+    end
+    wait_issued(4'b1111);
+    for (int p = 0; p < PORTS; p++) bench::send_packet(p, 3, 1, 160, 3);
+    wait_enabled(~(32'h1 << 11));
+    for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, 32'hffff_ffff);
+    bench::drain(4000);
   endtask
 
   // alignment: 512 B segments at each 64-byte alignment, and the 15-read packet with both pools at 15
@@ -1156,7 +1242,7 @@ module txg_tb;
         run_errors();
       end
       "registers": begin
-        cycle_limit = 20000;
+        cycle_limit = 30000;
         run_registers();
       end
       "alignment": begin
