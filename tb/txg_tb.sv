@@ -1153,6 +1153,26 @@ module txg_tb;
     if (host_memory.longest_stretch[2] < 150 || device_memory.longest_stretch[2] < 100) bench::fail("bench: port 2 reads never returned back to back");
     if (host_memory.stray_beats + device_memory.stray_beats - strays < 6) bench::fail("bench: too few stray beats among the reads of port 2");
 
+    // Each partition alone, its stream held so that the drain leaves the banks to the writes: the reads of both
+    // memories held back, then returned back to back
+    memory_mode = 2;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_held_low[p] = 1;
+      paused_partitions = '{4'b0001 << p, 4'b0001 << p};
+      fill_reads(p, 4 * p + 1);
+      wait_issued(4'b0001 << p);
+      lone_partition = p;
+      paused_partitions = '{4'b0000, 4'b0000};
+      count = 0;
+      while (!bench::all_returned(p) && count < 4000) begin
+        wait_core(1);
+        count++;
+      end
+      lone_partition = -1;
+      ready_held_low[p] = 0;
+      bench::drain(8000);
+    end
+
     // All four ports held back, then released together
     paused_partitions = '{4'b1111, 4'b1111};
     for (int p = 0; p < PORTS; p++) fill_reads(p, 4 * p + 2);

@@ -40,6 +40,7 @@ module txg_tb_memory #(
   int stretch_partition = -1;
   int stretch_cycles = 0;
   int longest_stretch[PORTS] = '{0, 0, 0, 0};
+  int lone_low_cycles = 0;
 
   // Partition rotation runs
   bit presented_rotation = 0;
@@ -206,6 +207,18 @@ module txg_tb_memory #(
         longest_stretch[stretch_partition] = stretch_cycles;
       end
       if (!presenting && order.size() == 0) empty_cycles++;
+
+      // Beats of one partition alone: its buffer takes a beat whenever at most two halves lie ahead of it, and
+      // with a link credit to spare a cycle without a beat always makes that room
+      if (lone_partition >= 0 && presenting && int'(rid[7:6]) == lone_partition && !rready) begin
+        lone_low_cycles++;
+        if (lone_low_cycles == 2) begin
+          bench::fail($sformatf("%s: rready low for two cycles in a row while beats for partition %0d alone were offered",
+                                bench::source_name(SOURCE), lone_partition));
+        end
+      end else begin
+        lone_low_cycles = 0;
+      end
 
       // Partition rotation: rready high from the fifth cycle of the run to its end
       if (presenting && presented_rotation) begin

@@ -45,6 +45,7 @@ package txg_tb_pkg;
   int stray_error_percent = 0;
   bit rlast_random = 0;
   bit [3:0] paused_partitions[2] = '{4'b0000, 4'b0000};
+  int lone_partition = -1;
 
   // Stream sinks
   int ready_percent[PORTS] = '{100, 100, 100, 100};
