@@ -494,11 +494,11 @@ The protocol of reads, out-of-order data, credits and per-queue order is model-c
    * - ``+test=errors``
      - Error responses, malformed descriptors (a queue change inside a packet among them) and stray read data, with their flags and counters.
    * - ``+test=registers``
-     - All registers, ``POOL_SIZE`` writes that must be refused (a pool below 15, a sum above 64, a busy port), and a ``FLAGS`` clear in the cycle that sets the flag.
+     - All registers, ``POOL_SIZE`` writes that must be refused (a pool below 15, a sum above 64, a busy port), and a ``FLAGS`` clear in the cycle that sets the flag. Then on every port each queue is enabled against every queue whose number differs from it in one bit, and the reverse, with two packets waiting on each disabled queue, and a disabled queue's list starts at the tag that an emptied queue still names as its last.
    * - ``+test=alignment``
      - Segments at every 64-byte alignment and byte offset, and reads cut at 4 KB boundaries.
    * - ``+test=backlog``
-     - Long send queues (every packet of a port on one or two queues), beats returned back to back for one partition, ``IDLE`` read while a port is busy, and stray beats among a port's own reads.
+     - Long send queues (every packet of a port on one or two queues), beats returned back to back for one partition, ``IDLE`` read while a port is busy, and stray beats among a port's own reads. Each partition in turn takes the beats of both read ports alone with its stream held, and ``rready`` must not stay low for two cycles in a row.
    * - ``tests/unit/staging``
      - Staging with spine read buffers, a tag table model and a slot model around it, with probes on the bank writes. Checks the data of every write and the edge-6 bound.
    * - ``tests/unit/part``
