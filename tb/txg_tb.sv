@@ -862,9 +862,6 @@ module txg_tb;
     bit [31:0] patterns[5] = '{32'h5555_5555, 32'h3333_3333, 32'h0f0f_0f0f, 32'h00ff_00ff, 32'h0000_ffff};
     bit [31:0] enable;
 
-    // Device pools of 40, so that the disabled queues' 32 reads leave room for the rest
-    for (int p = 0; p < PORTS; p++) bench::pool_write(p, 32'h0000_2818, 1);
-
     for (int n = 0; n < 10; n++) begin
       enable = n % 2 ? ~patterns[n / 2] : patterns[n / 2];
       for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, enable);
@@ -892,8 +889,6 @@ module txg_tb;
       for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, 32'hffff_ffff);
       bench::drain(4000);
     end
-
-    for (int p = 0; p < PORTS; p++) bench::pool_write(p, POOL_RESET, 1);
   endtask
 
   // registers: decoding, pools, queue enables, flags and the descriptor overflow
@@ -1005,27 +1000,51 @@ module txg_tb;
     bench::queue_enable_write(2, 32'hffff_ffff);
     bench::drain(8000);
 
+    // Device pools of 40, for reads held on disabled queues
+    for (int p = 0; p < PORTS; p++) bench::pool_write(p, 32'h0000_2818, 1);
     queue_sweep();
-    stale_tail();
+    stale_tails();
+    for (int p = 0; p < PORTS; p++) bench::pool_write(p, POOL_RESET, 1);
     finish_run();
   endtask
 
-  // A disabled queue's list that starts at the tag an emptied queue still names as its last, then a packet on
-  // the emptied queue. Each port gives the same tag to a packet whenever all of its tags are free.
-  task automatic stale_tail();
-    for (int p = 0; p < PORTS; p++) bench::send_packet(p, 3, 1, 100, 0);
-    bench::drain(4000);
-    wait_core(20);
-    for (int p = 0; p < PORTS; p++) begin
-      bench::queue_enable_write(p, ~(32'h1 << 11));
-      bench::send_packet(p, 11, 1, 120, 1);
-      bench::send_packet(p, 11, 0, 140, 2);
+  // Lists that start at the tag that an emptied queue still names as its last, for each of a port's 40 tags.
+  // Queue 0 holds the lowest tags, queues 1 to 8 empty after one packet each, and queues 9 to 16 take those
+  // tags for their first packets with a second behind each. A packet on each emptied queue follows. Each port
+  // gives a packet its lowest free tag, and each packet here starts a 4 KB page so that it is one read.
+  task automatic stale_tails();
+    bit [31:0] lists = 32'h0001_fe00;
+    for (int held = 0; held < 40; held += 8) begin
+      for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, ~(lists | 32'h1));
+      for (int n = 0; n < held; n++) begin
+        for (int p = 0; p < PORTS; p++) bench::send(p, 0, 1, bench::allocate(1, 64, 0), 64, 1);
+      end
+      wait_issued(4'b1111);
+      for (int q = 1; q <= 8; q++) begin
+        for (int p = 0; p < PORTS; p++) bench::send(p, q, 1, bench::allocate(1, 96, 0), 96, 1);
+      end
+      wait_enabled(~(lists | 32'h1));
+      wait_core(20);
+
+      for (int q = 9; q <= 16; q++) begin
+        for (int p = 0; p < PORTS; p++) bench::send(p, q, 1, bench::allocate(1, 128, 0), 128, 1);
+      end
+      wait_issued(4'b1111);
+      for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, ~lists);
+      wait_enabled(~lists);
+      wait_core(20);
+      for (int q = 9; q <= 16; q++) begin
+        for (int p = 0; p < PORTS; p++) bench::send(p, q, 1, bench::allocate(1, 160, 0), 160, 1);
+      end
+      wait_issued(4'b1111);
+
+      for (int q = 1; q <= 8; q++) begin
+        for (int p = 0; p < PORTS; p++) bench::send(p, q, 1, bench::allocate(1, 192, 0), 192, 1);
+      end
+      wait_enabled(~lists);
+      for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, 32'hffff_ffff);
+      bench::drain(4000);
     end
-    wait_issued(4'b1111);
-    for (int p = 0; p < PORTS; p++) bench::send_packet(p, 3, 1, 160, 3);
-    wait_enabled(~(32'h1 << 11));
-    for (int p = 0; p < PORTS; p++) bench::queue_enable_write(p, 32'hffff_ffff);
-    bench::drain(4000);
   endtask
 
   // alignment: 512 B segments at each 64-byte alignment, and the 15-read packet with both pools at 15
