@@ -510,6 +510,8 @@ The protocol of reads, out-of-order data, credits and per-queue order is model-c
    * - Scan shift simulation
      - A pattern shifts through every chain of the netlist.
 
+The sign-off mutants that no run catches are of three kinds. Some change nothing at the ports: tags and slots are taken and freed together, so the idle term for free tags follows the one for free slots, every use of a tag lookup is qualified by its arrival, a tag's next bank is loaded at its allocation before any lookup can hit, and a tag's read registers are not read in the cycle that loads them. Others move only the cycle in which a half is written and its link credit returned (a stored deadline, the ``now`` counter, the order of two ready halves at one bank), which no port rule fixes, and a malformed descriptor behind a waiting command waits with it, as the interface allows. One term of a stream's age order lets the stream write two halves in one cycle, which loses a half and stops its packet, but only in an arrangement of the host store that random traffic reaches about once a run.
+
 .. list-table:: Targets
    :header-rows: 1
 
