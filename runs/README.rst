@@ -258,5 +258,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers, DRC 0
      - 7,858
      - "the partition's second ECO round and slew swap, and the top rebuilt on it"
+   * - 15
+     - ``txg_top``, rebuilt on the signed-off partition's views
+     - ECO route, final, GDS; whole sign-off run (fails), flat timing, clock report, scan shift
+     - -33.9 (sign-off)
+     - -453.1
+     - -20.9 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC 0
+     - 8,774
+     - "the partition's second ECO round and slew swap, and the top rebuilt on it"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 14, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 15, drawn by ``flow/top/image.tcl``).
