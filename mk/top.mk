@@ -25,12 +25,14 @@ TOP_PART_GDS := $(TOP_VIEWS)/txg_part.gds
 # One OpenROAD session of a stage: its script, log and run time in the stage's folder
 TOP_ENV = FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) \
   PART_LIB=$(TOP_PART_LIB) PART_LIB_FAST=$(TOP_PART_LIB_FAST) FINAL_FROM=$(TOP_FINAL_FROM)
-top_stage = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(call TOP_TIME,$(TOP_BUILD)/$(1)) \
-  openroad -no_init -no_splash -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+top_stage = $(call top_run,$(1),$(1),)
+# $(call top_run,FOLDER,SCRIPT,ENVIRONMENT): a script run into a stage folder
+top_run = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(3) $(call TOP_TIME,$(TOP_BUILD)/$(1)) \
+  openroad -no_init -no_splash -exit flow/top/$(2).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
-  top-cts top-global-route top-detail-route top-eco top-eco-route top-final top-gds top
+  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -44,6 +46,8 @@ top-global-route: $(TOP_BUILD)/global_route/txg_top.odb
 top-detail-route: $(TOP_BUILD)/detail_route/txg_top.odb
 top-eco: $(TOP_BUILD)/eco/txg_top.odb
 top-eco-route: $(TOP_BUILD)/eco_route/txg_top.odb
+top-eco2: $(TOP_BUILD)/eco2/txg_top.odb
+top-eco2-route: $(TOP_BUILD)/eco2_route/txg_top.odb
 top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
 top-gds: $(TOP_BUILD)/final/txg_top.gds
 top: top-final top-gds
@@ -122,21 +126,33 @@ $(eval $(call top_openroad_stage,global_route,$(TOP_BUILD)/cts/txg_top.odb,flow/
   flow/top/fences.tcl flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
 $(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.odb,flow/top/corners.tcl))
 
-# Timing ECO on the routed database, with its parasitics from a session of
-# their own: pins, clocks and repairs, with only the changed cells' nets
-# routed again globally (eco), then the detailed route of every net along the
-# kept guides (eco_route)
+# Timing ECO rounds on the routed database, each with its parasitics from a
+# session of their own (extract/FROM.spef): pins, clocks and repairs, with
+# only the changed cells' nets routed again globally (ROUND), then the
+# detailed route of every net along the kept guides (ROUND_route). The first
+# round (eco) starts from the detailed route, the second (eco2) from the
+# first round's route.
 $(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
-$(TOP_BUILD)/extract/txg_top.spef: $(TOP_BUILD)/detail_route/txg_top.odb $(TOP_SUMS)/extract.sum
-	$(call top_stage,extract)
-$(eval $(call top_openroad_stage,eco,$(TOP_BUILD)/detail_route/txg_top.odb $(TOP_BUILD)/extract/txg_top.spef,\
-  flow/top/corners.tcl flow/top/fences.tcl flow/common/eco_repair.tcl $(TOP_SDC)))
-$(eval $(call top_openroad_stage,eco_route,$(TOP_BUILD)/eco/txg_top.odb,flow/top/corners.tcl flow/common/eco_route.tcl flow/common/reroute.tcl))
-# The final stage starts from the timing ECO's route; TOP_FINAL_FROM=
-# detail_route starts it from the routing stage's database instead. The
-# choice is kept in a file of its own, so that a change of it reruns the
+$(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
+	$(call top_run,extract,extract,EXTRACT_FROM=$*)
+# $(call top_eco_round,ROUND,FROM)
+define top_eco_round
+$$(eval $$(call top_sum,$(1),flow/top/eco.tcl flow/top/corners.tcl flow/top/fences.tcl flow/common/eco_repair.tcl \
+  flow/common/clock_split.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/$(1)/txg_top.odb: $(TOP_BUILD)/$(2)/txg_top.odb $(TOP_BUILD)/extract/$(2).spef $(TOP_SUMS)/$(1).sum
+	$$(call top_run,$(1),eco,ECO_FROM=$(2) ECO_NAME=$(1))
+$$(eval $$(call top_sum,$(1)_route,flow/top/eco_route.tcl flow/top/corners.tcl flow/common/eco_route.tcl \
+  flow/common/reroute.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/$(1)_route/txg_top.odb: $(TOP_BUILD)/$(1)/txg_top.odb $(TOP_SUMS)/$(1)_route.sum
+	$$(call top_run,$(1)_route,eco_route,ECO_NAME=$(1))
+endef
+$(eval $(call top_eco_round,eco,detail_route))
+$(eval $(call top_eco_round,eco2,eco_route))
+# The final stage starts from the second ECO round's route; TOP_FINAL_FROM=
+# detail_route, eco_route or eco2_route starts it from that stage's database.
+# The choice is kept in a file of its own, so that a change of it reruns the
 # stage.
-TOP_FINAL_FROM ?= eco_route
+TOP_FINAL_FROM ?= eco2_route
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \

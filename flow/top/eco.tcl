@@ -3,16 +3,20 @@
 # slew, setup and hold repaired on extracted parasitics. Only the new and
 # changed cells move, and only their nets get a new global route;
 # flow/top/eco_route.tcl then routes every net in detail along the guides.
+# A round (ECO_NAME, set by make: eco, eco2) starts from the detailed route
+# or from the round before's route (ECO_FROM) and its extracted parasitics.
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
 set_thread_count 8
 source $::env(FLOW_DIR)/top/fences.tcl
 
 set build_dir $::env(TOP_BUILD)
-set output_dir $build_dir/eco
+set from $::env(ECO_FROM)
+set round $::env(ECO_NAME)
+set output_dir $build_dir/$round
 file mkdir $output_dir
 
-read_db $build_dir/detail_route/txg_top.odb
+read_db $build_dir/$from/txg_top.odb
 
 # Partitions from the current abstract
 # The partition's own ECO routes every net again, so its obstructions in the
@@ -30,7 +34,7 @@ set_dont_use_cells
 read_constraints
 set_estimates
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/extract/txg_top.spef
+  read_spef -corner $corner $build_dir/extract/$from.spef
 }
 set block [ord::get_db_block]
 
@@ -90,6 +94,55 @@ foreach name {core_clk core_rst_n} {
       puts [format "ECO: %s from x %.3f to %.3f um" $name [ord::dbu_to_microns $center] [ord::dbu_to_microns $best]]
     }
   }
+}
+
+# Registers far from their clock leaf (from the second round on)
+# The tree builder hung run 15's u_spine.opening[1] on a leaf buffer 146 um
+# away: its clock pin saw 255.9 ps of slew at TT (the limit is 60 ps), and
+# the wire's 83 ps at FF, with the hold time that the slew gave, cost its
+# scan hop 20.9 ps of hold. A register whose clock pin sees more than 60 ps
+# at SS moves halfway from its leaf buffer to the driver of its data input,
+# and the legalizer takes it to the nearest free site. Its nets keep their
+# old parasitics in this session, so its repairs read the old place; the
+# next extraction reads the new. Run 16 added this step after run 15's first
+# round, which is kept as it was.
+set moved_registers {}
+if {$from ne "detail_route"} {
+  set moved_report [open $output_dir/registers_moved.txt w]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 60.0 || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clock_iterm [sta::sta_to_db_pin $pin]
+    set register [$clock_iterm getInst]
+    set leaf [[$clock_iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL"} {
+      error "ECO: the clock net of [$register getName] has no driver"
+    }
+    lassign [iterm_xy $leaf] x y
+    set data [$register findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL" && [[$data getNet] getFirstOutput] ne "NULL"} {
+      lassign [iterm_xy [[$data getNet] getFirstOutput]] data_x data_y
+      set x [expr {int(($x + $data_x) / 2)}]
+      set y [expr {int(($y + $data_y) / 2)}]
+    }
+    # A register in a fence stays inside it.
+    set group [$register getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      set master [$register getMaster]
+      set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+      set y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+    }
+    lassign [$register getLocation] old_x old_y
+    $register setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend moved_registers $register
+    puts $moved_report [format "%s: clock slew %.1f ps at SS, from (%.1f, %.1f) to (%.1f, %.1f) um before legalization" \
+      [$register getName] $slew [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  close $moved_report
 }
 
 # Early port registers
@@ -278,23 +331,181 @@ if {[llength [partition_pins_over_slew]] > 0} {
 file delete $output_dir/slew_sizing.txt
 size_slew_drivers -report $output_dir/slew_sizing.txt
 
+# Hold buffers on setup misses (from the second round on)
+# Run 15's first round put a hold cell (HB2xp67, 40 ps at SS) ahead of the
+# input buffer of host_rdata[2], behind three hold buffers from the tree
+# stage, for a hold miss that its route then did not keep: every endpoint
+# of the port had 30.8 ps or more of hold at FF, and three of them missed
+# setup by up to 33.2 ps. On each path that misses setup at SS, the hold
+# buffer (hold*, the tree stage's and the ECO's) nearest the endpoint whose
+# removal leaves every endpoint behind it at least 10 ps of hold, less its
+# own delay at FF, is taken out: its loads move to its input net. Four
+# passes.
+proc hold_buffer_delay {inst_name} {
+  set input [get_pins $inst_name/A]
+  set output [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set in_arrival [get_property $input arrival_min_$edge]
+    set out_arrival [get_property $output arrival_min_$edge]
+    if {$in_arrival eq "" || $out_arrival eq ""} {
+      return ""
+    }
+    set delay [expr {max($delay, $out_arrival - $in_arrival)}]
+  }
+  return $delay
+}
+proc remove_hold_buffers {block report} {
+  set removed 0
+  set chosen [dict create]
+  set blocked [dict create]
+  set startpoints [dict create]
+  # Path objects do not outlive the next search, so the paths' pins are
+  # taken first.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 10e-12] {
+    lappend paths [[$path_end path] pins]
+  }
+  foreach pins $paths {
+    # Pins run from the endpoint back to the startpoint. One buffer a
+    # startpoint a pass, and none on a path that already gave one, so that
+    # no endpoint loses two buffers' delay on one reading of hold.
+    set startpoint [get_full_name [lindex $pins end]]
+    if {[dict exists $startpoints $startpoint]} {
+      continue
+    }
+    set cells {}
+    foreach pin $pins {
+      set cell_name [file dirname [get_full_name $pin]]
+      if {$cell_name ne "." && [get_property $pin direction] eq "output"
+          && [regexp {^hold} [file tail $cell_name]]
+          && [regexp {^(BUF|HB)} [get_property [get_cells $cell_name] ref_name]]} {
+        lappend cells [list $cell_name $pin]
+      }
+    }
+    set pick ""
+    foreach entry $cells {
+      lassign $entry cell_name pin
+      if {[dict exists $blocked $cell_name]} {
+        break
+      }
+      set delay [hold_buffer_delay $cell_name]
+      set hold [get_property $pin slack_min]
+      if {$delay ne "" && $hold ne "" && $hold ne "INF" && $hold - $delay >= 10.0} {
+        set pick $cell_name
+        dict set chosen $cell_name [list $delay $hold]
+        break
+      }
+    }
+    if {$pick ne ""} {
+      dict set startpoints $startpoint 1
+      foreach entry $cells {
+        dict set blocked [lindex $entry 0] 1
+      }
+    }
+  }
+  # The edits go through the timing network, which keeps its graph in step.
+  dict for {cell_name figures} $chosen {
+    set input_net [get_nets -of_objects [get_pins $cell_name/A]]
+    set output_net [get_nets -of_objects [get_pins $cell_name/Y]]
+    if {[llength [[sta::sta_to_db_net $output_net] getBTerms]] > 0} {
+      error "ECO: hold buffer $cell_name drives a port"
+    }
+    foreach net [list $input_net $output_net] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$db_net getWire]
+      }
+    }
+    set loads [get_pins -of_objects $output_net -filter "direction == input"]
+    foreach load $loads {
+      disconnect_pin $output_net $load
+      connect_pin $input_net $load
+    }
+    delete_instance [get_cells $cell_name]
+    delete_net $output_net
+    puts $report [format "%s: %.1f ps at FF, %.1f ps of hold behind it, %d loads to its input net" $cell_name \
+      [lindex $figures 0] [lindex $figures 1] [llength $loads]]
+    incr removed
+  }
+  return $removed
+}
+
+# Clock gates on setup misses (from the second round on)
+# Run 15's host router gates of the first partition's read buffers missed
+# their enable's setup by up to 19.6 ps, the input budget of host_rid ending
+# 150 ps after the gate's clock pin: the gate sits ahead of two levels of the
+# gated tree. A gate whose enable misses setup at SS takes the SLVT flavour,
+# on the same footprint, whose gating setup is 11 ps shorter (-19.6 to
+# -8.3 ps on that gate, 3.9 ps less clock delay behind it).
+proc gates_to_slvt {report} {
+  set swapped 0
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 10e-12] {
+    lappend ends [list [$path_end pin] [$path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![string match ICG*_ASAP7_75t_L $master] && ![string match ICG*_ASAP7_75t_R $master]} {
+      continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL slvt
+    replace_cell $cell [lindex [get_lib_cells */$slvt] 0]
+    puts $report [format "%s: %s to %s, enable slack %.1f ps" [get_full_name $cell] $master $slvt \
+      [expr {1e12 * $slack}]]
+    incr swapped
+  }
+  return $swapped
+}
+
+if {$from ne "detail_route"} {
+  set hold_report [open $output_dir/hold_buffers_removed.txt w]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set count [remove_hold_buffers $block $hold_report]
+    puts "ECO: pass $pass, $count hold buffers taken off setup misses"
+    if {$count == 0} {
+      break
+    }
+  }
+  close $hold_report
+  set gate_report [open $output_dir/gates_slvt.txt w]
+  puts "ECO: [gates_to_slvt $gate_report] clock gates to SLVT"
+  close $gate_report
+  report_eco_timing "after the hold buffers and clock gates" a
+}
+
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
 # A scan hop whose input pin is at the end of a long wire (70 to 80 ps of
 # slew at SS, 770 ps or more of setup slack) is taken where its setup slack
 # is at least 150 ps, as in the partition's ECO; without it, 18 endpoints
 # stayed at up to -54.8 ps at SS (run 14).
-fix_hold_at_loads -margin 10 -slow_setup 150 -report $output_dir/hold_fix.txt
+# From the second round on, a hold cell's pin must also have setup slack for
+# the cell's own delay at SS (40 ps for run 15's HB2xp67 on host_rdata[2]):
+# with the first round's reserve of 15 ps, three times a shortfall of a few
+# ps did not cover it.
+set setup_reserve [expr {$from eq "detail_route" ? 15 : 45}]
+fix_hold_at_loads -margin 10 -slow_setup 150 -setup_reserve $setup_reserve -report $output_dir/hold_fix.txt
 report_eco_timing "after hold repair, before legalization" a
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $output_dir/setup.rpt
 
 # Only the new and changed cells are legalized, with every other cell locked
 # in its place: the free rows and the fences as at every legalization here.
-# Their nets then get a new global route.
+# Their nets then get a new global route. The legalizer locks every cell
+# that kept its master, so the moved registers are freed again after it.
+proc unlock_moved_registers {} {
+  foreach register $::moved_registers {
+    $register setPlacementStatus PLACED
+  }
+}
 puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
-  [legalize_changed_cells $block $before_eco {move_into_rows; join_fences} $displacement] others locked while\
-  they were legalized"
+  [legalize_changed_cells $block $before_eco {move_into_rows; join_fences; unlock_moved_registers} \
+  $displacement] others locked while they were legalized"
 check_placement -verbose
 global_connect
 route_changed_nets $block $before_eco $output_dir/congestion.rpt

@@ -43,7 +43,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: clock nets split, slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-final` (the slew swap on the second round's route, then filler, netlist, SPEF and GDS in `build/part/final/`; `PART_FINAL_FROM=detail_route` starts it from the detailed route instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-final` (from the ECO's route; `TOP_FINAL_FROM=detail_route` starts it from the detailed route instead) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items).
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: clock nets split, slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-final` (the slew swap on the second round's route, then filler, netlist, SPEF and GDS in `build/part/final/`; `PART_FINAL_FROM=detail_route` starts it from the detailed route instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-final` (from the second round's route; `TOP_FINAL_FROM=detail_route` or `eco_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items).
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -68,7 +68,7 @@ The full list, with figures, is `signoff/pending`. In short:
 
 - The stream rate is 0.878 beats a cycle against 0.9, and 0.779 with whole two-beat bursts. The spine takes a beat only with two halves ahead of it so that every half can be written by edge 6, and that rule costs about one cycle of `rready` in nine (record "Run 4: stream rate against the edge-6 bound").
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
-- The partition's whole sign-off run on its final layout (run 15, `signoff run signoff/txg_part.toml -j 6 --record`, recorded) ends SIGNOFF PASS: slack at every corner and mode (setup +13.3 ps at SS, hold +15.6 / +11.2 / +2.0 ps at SS / TT / FF), electrical (no pin over the slew limit, the worst 318.1 ps at FF), clocks (clock slew 48.9 ps at TT, port-register skew 37.6 ps), routing (no marker), DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), equivalence, gate-level simulation, crossings, IR drop (0.43%), power, bench, coverage and mutants among its 27 checks. That run judged the testbench as it stood before the five testbench commits that follow it; the new testbench passes bench, coverage and mutants at both levels in runs of those checks alone, and in the top's whole run 15.
+- The partition's whole sign-off run on its final layout (run 15, `signoff run signoff/txg_part.toml -j 6 --record`, recorded) ends SIGNOFF PASS: slack at every corner and mode (setup +13.3 ps at SS, hold +15.6 / +11.2 / +2.0 ps at SS / TT / FF), electrical (no pin over the slew limit, the worst 318.1 ps at FF), clocks (clock slew 48.9 ps at TT, port-register skew 37.6 ps), routing (no marker), DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), equivalence, gate-level simulation, crossings, IR drop (0.43%), power, bench, coverage and mutants among its 27 checks. That run judged the testbench as it stood before the five testbench commits that follow it. The whole run was repeated on the same layout at commit `541e596`, with the new testbench (run 16, 17 minutes at `-j 6`, recorded): SIGNOFF PASS txg_part again, 27 checks passed, with the same figures.
 - The partition's timing ECO runs in two rounds on its routed database (`make part-eco`, `make part-eco2`): the first, from the detailed route, splits clock nets by place; each round repairs slew by resizing drivers and setup by sizing on the extracted parasitics of the route before it, puts in hold cells at SS and FF at the pins that they drive, legalizes only the new and changed cells and routes every net again along the kept guides. A second round must not split clocks of its own: in run 14's trial its split moved one tag's read clock by 70 ps once routed. A last stage (`flow/part/slew_swap.tcl`) swaps the drivers of nets still over the slew limit to their SLVT flavour, which keeps every wire, and the final stage starts from it (`PART_FINAL_FROM=detail_route`, `eco` or `eco2` starts it from an earlier stage).
 - Insertion delay and skew miss flat (`make clock-report`, run 15): 691.4 ps at SS against 600, and skew 142.9, 136.2 and 134.6 ps at SS, TT and FF against 100, from `u_spine.opening[1]` (latest, 255.9 ps of clock slew) to a partition's aligner registers (earliest). Without that register, 685.0 ps and 136.6, 103.6 and 84.9 ps. The top's tree stage trimmed the spine's groups up to 711.8 ps at SS (649.3 in run 14), and the partitions' branch then took delay buffers to match. The partition's own tree takes its registers 322 to 400 ps after its pin at SS, so even a partition branch with no delay buffer (the south pins at 208 ps in run 14) reaches about 608 ps: 600 ps at SS needs a shorter tree inside the partition or a faster trunk (SLVT clock buffers are the next step), which is a new clock tree stage at both levels (record "Run 15"). Port clock latency, hold-buffer area (4.87%) and the SLVT share (7.80%) pass.
 - The top, rebuilt in run 15 on the signed-off partition's views, passes 24 checks in its whole sign-off run (`build/signoff/txg_top`, recorded in `runs/signoff.csv`), among them DRC (258 rules, no marker), routing, LVS (metal traced to pins), IR drop (1.53% on VDD, 1.68% on VSS), crossings, structure, power, bench, coverage, mutants (27 of 30) and levels (the partition's own run says PASS; its stale pending row is removed). It is open on setup at SS (-33.9 ps: `host_rdata[2]` through three hold buffers and an ECO hold cell into a read buffer register whose clock is 80 ps ahead of the port budget's reference register, and `host_rid[7]` into the read buffers' clock gate enables at -20.3 ps), hold at TT (-10.0 ps) and FF (-20.9 ps) and clock slew (255.9 ps at TT against 60), all three at `u_spine.opening[1]`, which stands 146 um from the buffer of its leaf, 4 slew pins at SS (328.8 ps) and the bench stream rate. The tree stage's skew trim took 711.8 ps at SS as its target (649.3 in run 14). Its final stage starts from its own timing ECO (`make top-eco top-eco-route`), incremental like the partition's, which routes every net along the kept guides (no marker). `make scan-shift-top` (44 chains) and `make scan-shift-part` (8 chains) pass on run 15's netlists.
