@@ -32,7 +32,7 @@ top_run = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(3) $(call TOP_TIME,$(TOP_BU
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
-  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-final top-gds top
+  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-vt-swap top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -48,6 +48,7 @@ top-eco: $(TOP_BUILD)/eco/txg_top.odb
 top-eco-route: $(TOP_BUILD)/eco_route/txg_top.odb
 top-eco2: $(TOP_BUILD)/eco2/txg_top.odb
 top-eco2-route: $(TOP_BUILD)/eco2_route/txg_top.odb
+top-vt-swap: $(TOP_BUILD)/vt_swap/txg_top.odb
 top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
 top-gds: $(TOP_BUILD)/final/txg_top.gds
 top: top-final top-gds
@@ -148,11 +149,18 @@ $(TOP_BUILD)/$(1)_route/txg_top.odb: $(TOP_BUILD)/$(1)/txg_top.odb $(TOP_SUMS)/$
 endef
 $(eval $(call top_eco_round,eco,detail_route))
 $(eval $(call top_eco_round,eco2,eco_route))
-# The final stage starts from the second ECO round's route; TOP_FINAL_FROM=
-# detail_route, eco_route or eco2_route starts it from that stage's database.
-# The choice is kept in a file of its own, so that a change of it reruns the
-# stage.
-TOP_FINAL_FROM ?= eco2_route
+# Flavour swaps on the second round's route: cells on paths that miss setup,
+# and drivers of nets over the slew limit, take the SLVT flavour, which keeps
+# every wire (vt_swap)
+$(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/vt_swap/txg_top.odb: $(TOP_BUILD)/eco2_route/txg_top.odb $(TOP_BUILD)/extract/eco2_route.spef \
+    $(TOP_SUMS)/vt_swap.sum
+	$(call top_run,vt_swap,vt_swap,SWAP_FROM=eco2_route)
+# The final stage starts from the flavour swaps on the second ECO round's
+# route; TOP_FINAL_FROM=detail_route, eco_route or eco2_route starts it from
+# that stage's database. The choice is kept in a file of its own, so that a
+# change of it reruns the stage.
+TOP_FINAL_FROM ?= vt_swap
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \
