@@ -268,5 +268,25 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers, DRC 0
      - 8,774
      - "the partition's second ECO round and slew swap, and the top rebuilt on it"
+   * - 16
+     - ``txg_part``, run 15's layout, the new testbench
+     - whole sign-off run (passes)
+     - +13.3 (sign-off)
+     - 0
+     - +2.0 at FF (sign-off)
+     -
+     - 0 router markers, DRC 0
+     - 7,858
+     - "the top's second ECO round"
+   * - 16
+     - ``txg_top``, a second ECO round and flavour swaps on its route
+     - ECO, ECO route, flavour swaps, final, GDS; whole sign-off run (open), flat timing, clock report, scan shift
+     - -3.1 (sign-off)
+     - -11.2
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC 0
+     - 8,789
+     - "the top's second ECO round"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 15, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 16, drawn by ``flow/top/image.tcl``).

@@ -23,21 +23,6 @@ foreach corner {slow fast} {
 }
 read_constraints
 
-proc report_swap_timing {heading mode} {
-  set stream [open $::output_dir/swap_timing.txt $mode]
-  puts $stream $heading
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach check {max min} {
-      puts $stream [format "  %s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
-        [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
-    }
-  }
-  close $stream
-}
-report_swap_timing "before the swaps" w
-
 set hold_margin 8.0
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -298,7 +283,7 @@ slew_violators $output_dir/slew_violators.txt
 close $report
 # After replace_cell this session's worst slack at a scene read -1,401.6 ps
 # where report_checks and the final stage read -7.0 and -8.3 ps (run 16), so
-# the paths are reported here and the final stage gives the figures.
+# only the paths are reported here, and the final stage gives the figures.
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $output_dir/setup.rpt
 
