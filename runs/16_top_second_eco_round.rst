@@ -67,7 +67,7 @@ The stage's own session does not read timing as the final stage does, and the st
 
 - The port budgets take their reference register from the clock arrivals when the SDC is read, so the parasitics are read first, as in the final stage; the other way round the reference moved by 12.7 ps (-31.2 ps where the final stage read -17.2).
 - After ``replace_cell``, the scenes' worst slack read -1,401.6 ps where ``report_checks`` read -7.0 ps.
-- The final stage reads the SDC afresh, and the reference moved by 2.1 ps there: two gates that the session read at +0.2 and +0.4 ps came out at -1.8 ps. Targets of 6, 10 and 15 ps for the gates, with a second search after the swaps, came out worse (-4.2 to -4.8 ps), and that second search found none of the gates that the session read under the target at its end. Why the session's readings move is not traced; the stage keeps the 5 ps target and one search.
+- The final stage reads the SDC afresh, and the reference moved by 2.1 ps there: two gates that the session read at +0.2 and +0.4 ps came out at -1.8 ps. Targets of 6, 10 and 15 ps for the gates, with a second search after the swaps, came out worse (-4.2 to -4.8 ps), and that second search found none of the gates that the session read under the target at its end. A fresh session on the stage's output, with the same parasitics and the SDC read after them, reads the worst of those gates at -3.0 ps (sign-off: -3.1 ps), so it is the stage's own session that reads wrong after its swaps, not the extraction; what in that session moves is not traced. The stage keeps the 5 ps target and one search; a next version can check its result in a session of its own and swap again.
 
 The ECO rounds read the SDC before the parasitics too, which may explain part of their gap to sign-off; that is not changed yet.
 
