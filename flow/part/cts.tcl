@@ -9,8 +9,12 @@ source [file dirname [info script]]/layers.tcl
 
 set sram_master fakeram_256x128
 set sram_clock_pin clk
-set clock_root_buffer BUFx12_ASAP7_75t_$primary_suffix
-set clock_buffers [list BUFx4_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix BUFx12_ASAP7_75t_$primary_suffix]
+# The tree is built of SLVT buffers, which make it about 14% shorter at SS
+# than LVT ones: the flat insertion delay must stay under 600 ps, and the
+# top reaches the partitions' clock pins 240 to 270 ps after its port.
+set clock_flavour SL
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_flavour BUFx8_ASAP7_75t_$clock_flavour BUFx12_ASAP7_75t_$clock_flavour]
 
 # The platform's clock wire estimate is 51 ohm/um; the tree is routed on M4
 # to M6, and M5 is the typical layer.
@@ -31,6 +35,12 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
+
+# Long clock wires are buffered before the arrivals are read below, since the
+# gates' chains are sized from them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 
 # Each SRAM takes the ungated register leaf net whose buffer drives flops nearest its
 # clock pin. A leaf behind a clock gate would stop the SRAM's clock.
@@ -66,8 +76,11 @@ proc leaf_nets {} {
 }
 # An SRAM far from its leaf's buffer gets a buffer of its own beside its
 # clock pin, a sibling of that leaf buffer, rather than a long leaf wire.
+# The SRAMs' clock then comes after the registers' mean, which the write
+# paths into them need: fed one level higher, their write data missed setup
+# by 102 ps at global route.
 set sram_buffer_distance 30.0
-set sram_clock_buffer BUFx8_ASAP7_75t_$primary_suffix
+set sram_clock_buffer BUFx8_ASAP7_75t_$clock_flavour
 set sram_buffers 0
 set leaves [leaf_nets]
 foreach pin $sram_clocks {
@@ -107,8 +120,9 @@ foreach pin $sram_clocks {
 # balances the gated ones only roughly. Each gate gets a chain of buffers ahead
 # of its clock pin that brings the mean arrival of its registers to that of the
 # ungated ones, which also gives its enable the same time back.
-set gate_delay_buffer BUFx4_ASAP7_75t_$primary_suffix
-set gate_stage_delay 30.0
+set gate_delay_buffer BUFx4_ASAP7_75t_$clock_flavour
+# An SLVT BUFx4 ahead of a gate takes 25.8 ps at SS on placement estimates.
+set gate_stage_delay 26.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file dirname [info script]]/clock_arrivals.tcl
