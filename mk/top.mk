@@ -32,7 +32,8 @@ top_run = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(3) $(call TOP_TIME,$(TOP_BU
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
-  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-vt-swap top-final top-gds top
+  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-vt-swap top-eco3 \
+  top-eco3-route top-vt-swap3 top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -49,6 +50,9 @@ top-eco-route: $(TOP_BUILD)/eco_route/txg_top.odb
 top-eco2: $(TOP_BUILD)/eco2/txg_top.odb
 top-eco2-route: $(TOP_BUILD)/eco2_route/txg_top.odb
 top-vt-swap: $(TOP_BUILD)/vt_swap/txg_top.odb
+top-eco3: $(TOP_BUILD)/eco3/txg_top.odb
+top-eco3-route: $(TOP_BUILD)/eco3_route/txg_top.odb
+top-vt-swap3: $(TOP_BUILD)/vt_swap3/txg_top.odb
 top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
 top-gds: $(TOP_BUILD)/final/txg_top.gds
 top: top-final top-gds
@@ -132,7 +136,7 @@ $(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.
 # only the changed cells' nets routed again globally (ROUND), then the
 # detailed route of every net along the kept guides (ROUND_route). The first
 # round (eco) starts from the detailed route, the second (eco2) from the
-# first round's route.
+# first round's route, and the third (eco3) from the flavour swaps below.
 $(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
 $(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
 	$(call top_run,extract,extract,EXTRACT_FROM=$*)
@@ -155,12 +159,17 @@ $(eval $(call top_eco_round,eco2,eco_route))
 $(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/vt_swap/txg_top.odb: $(TOP_BUILD)/eco2_route/txg_top.odb $(TOP_BUILD)/extract/eco2_route.spef \
     $(TOP_SUMS)/vt_swap.sum
-	$(call top_run,vt_swap,vt_swap,SWAP_FROM=eco2_route)
-# The final stage starts from the flavour swaps on the second ECO round's
-# route; TOP_FINAL_FROM=detail_route, eco_route or eco2_route starts it from
-# that stage's database. The choice is kept in a file of its own, so that a
-# change of it reruns the stage.
-TOP_FINAL_FROM ?= vt_swap
+	$(call top_run,vt_swap,vt_swap,SWAP_FROM=eco2_route SWAP_NAME=vt_swap)
+$(eval $(call top_eco_round,eco3,vt_swap))
+# The same swaps on the third round's route (vt_swap3)
+$(TOP_BUILD)/vt_swap3/txg_top.odb: $(TOP_BUILD)/eco3_route/txg_top.odb $(TOP_BUILD)/extract/eco3_route.spef \
+    $(TOP_SUMS)/vt_swap.sum
+	$(call top_run,vt_swap3,vt_swap,SWAP_FROM=eco3_route SWAP_NAME=vt_swap3)
+# The final stage starts from the flavour swaps on the third ECO round's
+# route; TOP_FINAL_FROM set to detail_route, eco_route, eco2_route, vt_swap
+# or eco3_route starts it from that stage's database. The choice is kept in a
+# file of its own, so that a change of it reruns the stage.
+TOP_FINAL_FROM ?= vt_swap3
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \

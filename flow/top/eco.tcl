@@ -3,8 +3,9 @@
 # slew, setup and hold repaired on extracted parasitics. Only the new and
 # changed cells move, and only their nets get a new global route;
 # flow/top/eco_route.tcl then routes every net in detail along the guides.
-# A round (ECO_NAME, set by make: eco, eco2) starts from the detailed route
-# or from the round before's route (ECO_FROM) and its extracted parasitics.
+# A round (ECO_NAME, set by make: eco, eco2, eco3) starts from the detailed
+# route, the round before's route or the flavour swaps on it (ECO_FROM), and
+# its extracted parasitics.
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
 set_thread_count 8
@@ -31,10 +32,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_dont_use_cells
-read_constraints
+
+# Parasitics ahead of the constraints
+# The SDC picks each port budget's reference register from the clock
+# arrivals that it reads, so it follows the parasitics, as in sign-off. The
+# first two rounds read it ahead of them, on placement estimates, and took a
+# reference up to 12.7 ps off sign-off's; they are kept as they ran.
 set_estimates
+if {$round in {eco eco2}} {
+  read_constraints
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/extract/$from.spef
+}
+if {$round ni {eco eco2}} {
+  read_constraints
 }
 set block [ord::get_db_block]
 
@@ -355,6 +367,20 @@ proc hold_buffer_delay {inst_name} {
   }
   return $delay
 }
+# From the third round on, a buffer whose input net is driven by a hold cell
+# stays, since its loads would go to that cell's weak output: run 16's second
+# round left an HB2xp67 driving four loads so.
+proc weak_driver_ahead {cell_name} {
+  if {$::round in {eco eco2}} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $cell_name/A]] -filter "direction == output"] {
+    if {[string match HB* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc remove_hold_buffers {block report} {
   set removed 0
   set chosen [dict create]
@@ -389,6 +415,9 @@ proc remove_hold_buffers {block report} {
       lassign $entry cell_name pin
       if {[dict exists $blocked $cell_name]} {
         break
+      }
+      if {[weak_driver_ahead $cell_name]} {
+        continue
       }
       set delay [hold_buffer_delay $cell_name]
       set hold [get_property $pin slack_min]
@@ -478,8 +507,95 @@ if {$from ne "detail_route"} {
   report_eco_timing "after the hold buffers and clock gates" a
 }
 
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+# Clock gates still missing setup (from the third round on)
+# Run 16's sign-off left eight read buffer gates of the first partition at
+# up to -3.1 ps, on enables from host_rid whose cells are SLVT already and
+# that sizing does not mend. A gate with less than 0.5 ps of enable slack
+# gets a trim buffer (BUFx4, about 25 ps at SS) ahead of its clock pin,
+# where every path from the registers behind it has 40 ps of setup slack or
+# more to give, and where their latest clock stays 45 ps or less after the
+# port registers' mean, inside the budgets' 47 ps. Hold repair below then
+# covers the paths into them.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[sta::sta_to_db_pin [get_pins [get_full_name $gate]/GCLK]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        # The tree's dummy loads (clkload*) drive nothing.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDFH* $master]} {
+        lappend registers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $registers
+}
+set gate_trim_delay 25.0
+if {$round ni {eco eco2}} {
+  set gate_delay_report [open $output_dir/gate_clocks_delayed.txt w]
+  set gate_ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0.5] {
+    lappend gate_ends [list [$path_end pin] [$path_end slack]]
+  }
+  set delayed_gates 0
+  foreach end $gate_ends {
+    lassign $end pin slack
+    set gate [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      continue
+    }
+    set registers [gated_registers $gate]
+    set spare 1e6
+    set latest 0.0
+    foreach register $registers {
+      set value [get_property [get_pins $register/QN] slack_max]
+      if {$value ne "INF" && $value ne ""} {
+        set spare [expr {min($spare, $value)}]
+      }
+      set latest [expr {max($latest, [get_property [get_pins $register/CLK] arrival_max_rise])}]
+    }
+    set figures [format "enable slack %.1f ps, %d registers with %.1f ps of setup slack, the latest clocked %.1f ps\
+      after the port registers' mean" [expr {1e12 * $slack}] [llength $registers] $spare [expr {$latest - $mean}]]
+    if {$spare < 40.0 || $latest + $gate_trim_delay > $mean + 45.0} {
+      puts $gate_delay_report "[get_full_name $gate]: kept, $figures"
+      continue
+    }
+    lassign [iterm_xy [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_clock_delay_$delayed_gates -net_name gate_clock_delay_${delayed_gates}_net
+    [[sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]] getNet] setSigType CLOCK
+    puts $gate_delay_report "[get_full_name $gate]: delayed, $figures"
+    incr delayed_gates
+  }
+  close $gate_delay_report
+  puts "ECO: $delayed_gates clock gates behind a trim buffer"
+  # After these edits the timer's worst slack read -1253.7 ps at SS, where
+  # its paths read -3.0 ps; a full update mends that.
+  sta::find_timing -full_update
+  report_eco_timing "after the clock gates' trim buffers" a
+}
+
+# From the third round on, this session reads sign-off's setup slack within
+# 0.1 ps (-3.0 against -3.1 ps), so only endpoints that miss are repaired.
+# With the margin of 10 ps, sizing took one endpoint behind three hold cells
+# from +0.1 to -3.5 ps in run 17's first try.
+set repair_margin [expr {$round in {eco eco2} ? 10 : 0}]
+repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
+
 # A scan hop whose input pin is at the end of a long wire (70 to 80 ps of
 # slew at SS, 770 ps or more of setup slack) is taken where its setup slack
 # is at least 150 ps, as in the partition's ECO; without it, 18 endpoints

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/top/corners.tcl
 
 set build_dir $::env(TOP_BUILD)
 set from $::env(SWAP_FROM)
-set output_dir $build_dir/vt_swap
+set output_dir $build_dir/$::env(SWAP_NAME)
 file mkdir $output_dir
 
 # The port budgets take their reference register from the clock arrivals
@@ -100,11 +100,14 @@ foreach inst [$block getInsts] {
 }
 set mean_arrival [expr {$sum / $count}]
 set gate_target 5.0
+# The timer reads -slack_max in ps. Run 16's stage (vt_swap) searched with
+# 5e-12, so it took only the gates that miss; it is kept as it ran.
+set gate_search [expr {$::env(SWAP_NAME) eq "vt_swap" ? 5e-12 : $gate_target}]
 puts $report [format "gates: registers' mean clock arrival %.1f ps at SS" $mean_arrival]
 for {set gate_round 1} {$gate_round <= 1} {incr gate_round} {
 set gate_ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max ${gate_target}e-12] {
+    -slack_max $gate_search] {
   set cell [get_cells -of_objects [$path_end pin]]
   if {[string match ICG* [get_property $cell ref_name]]} {
     lappend gate_ends [sta::sta_to_db_inst $cell]
