@@ -288,5 +288,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers, DRC 0
      - 8,789
      - "the top's second ECO round"
+   * - 17
+     - ``txg_top``, a third ECO round and flavour swaps on its route
+     - ECO, ECO route, flavour swaps, final; whole sign-off run cut off before DRC and routing ended (slack and electrical pass)
+     - +1.5 (final stage); -1.5 before the swaps (sign-off)
+     - 0
+     - +1.9 at FF (final stage); +1.3 before the swaps (sign-off)
+     - 0
+     - 0 router markers
+     - 8,861 (before the swaps)
+     - "the top's third ECO round"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 16, drawn by ``flow/top/image.tcl``).
