@@ -35,6 +35,10 @@ foreach pin $partition_pins {
 # most, which the builder reaches through two levels, and every gate takes
 # the clock buffers' flavour, whose setup is 15 ps shorter. Clones of 32
 # still got two levels of buffers, with twice the load on the enable.
+# The tree is built of SLVT buffers, as the partition's is: the flat
+# insertion delay must stay under 600 ps, and the skew trim below brings
+# every group up to the latest one, so the tree's own depth sets it.
+set clock_flavour SL
 set db [ord::get_db]
 set split_size 64
 set split_report [open $output_dir/clock_gates.rpt w]
@@ -43,7 +47,7 @@ foreach gate [$block getInsts] {
   if {![string match ICG* $master_name]} {
     continue
   }
-  regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_$primary_suffix master_name
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_$clock_flavour master_name
   $gate swapMaster [$db findMaster $master_name]
   set sinks {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -85,37 +89,71 @@ foreach gate [$block getInsts] {
 close $split_report
 global_connect
 
-set clock_root_buffer BUFx12_ASAP7_75t_$primary_suffix
-set clock_buffers [list BUFx4_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix \
-  BUFx12_ASAP7_75t_$primary_suffix]
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_flavour
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_flavour BUFx8_ASAP7_75t_$clock_flavour \
+  BUFx12_ASAP7_75t_$clock_flavour]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
 foreach iterm [[$clock_port getNet] getITerms] {
   set spine_root [$iterm getInst]
 }
 
+# Long clock wires are buffered before the trim reads the groups' means:
+# trimmed before the repair, the first target was 685.4 ps, set by a
+# register 146 um from its leaf buffer, against 571.6 ps repaired first
+# (placement estimates at SS), and the trim took 2,274 buffers against 1,776.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
 # Skew trim. The builder balances the clock gates' branches against the
 # ungated registers from estimates, and the groups' means came out 155 ps
 # apart at SS: registers at the ports then miss the budgets' 47 ps, and the
 # scan hops between groups need thousands of hold buffers. Each early group
 # (a gate's registers, or an ungated leaf net's) gets buffers ahead of its
-# gate or leaf buffer, up to the latest group's mean.
+# gate or leaf buffer, up to the latest group's mean in the first round.
+# A buffer adds 22 to 27 ps, so a group takes as many as fit below that
+# target at 27 ps each, and the later rounds fill the rest: rounded at
+# 24 ps a buffer, groups that took eight or so came out up to 28 ps past
+# the target, which then rose from 553.2 to 581.4 and 593.5 ps in two
+# rounds, and the whole tree with it.
 proc flop_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict exists $arrival core_clk slow] ? 1e12 * [dict get $arrival core_clk slow] : ""}]
 }
 
+# A gate's leaf nets count as one group, trimmed at the gate's clock pin. An
+# ungated net's registers are a group of their own, trimmed at its driver's
+# input where they are its only loads, else at their clock pins, so that a
+# trim of one net delays no other load on it: with the repair of long clock
+# wires ahead of the trim, a leaf net can drive a repeater (wire*) that
+# feeds the latest registers, and trimmed at the leaf buffer's input, that
+# group went from 553.2 to 628.7 ps in the second round. Trimmed at the
+# clock pins of every net, the BUFx4 that then drives a whole leaf took the
+# trim's target from 553.2 to 581.4 and 593.5 ps in the next rounds.
+# Returns the groups' arrivals; ::group_pins holds the pins where each group
+# is trimmed, and ::group_site the cell beside which its buffers go. The
+# pins are looked up one name at a time: get_pins on a list of these names
+# escapes their brackets twice and finds none (STA-0363).
 proc clock_groups {} {
   set groups [dict create]
+  set ::group_pins [dict create]
+  set ::group_site [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
     set arrivals {}
+    set pins {}
+    set loads 0
     foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
       if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [[$iterm getInst] getName]/CLK
         set arrival [flop_arrival $iterm]
         if {$arrival ne ""} {
           lappend arrivals $arrival
@@ -126,10 +164,7 @@ proc clock_groups {} {
       continue
     }
 
-    # A gate's leaf nets count as one group, trimmed at the gate
-    set head [$driver getInst]
-    set pin A
-    set upper $head
+    set upper [$driver getInst]
     while {![string match ICG* [[$upper getMaster] getName]]} {
       set input [$upper findITerm A]
       if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
@@ -138,10 +173,19 @@ proc clock_groups {} {
       set upper [[[$input getNet] getFirstOutput] getInst]
     }
     if {[string match ICG* [[$upper getMaster] getName]]} {
-      set head $upper
-      set pin CLK
+      set key [$upper getName]/CLK
+      dict set ::group_pins $key [list $key]
+      dict set ::group_site $key $upper
+    } elseif {$loads == [llength $pins] && [[$driver getInst] findITerm A] ne "NULL"} {
+      set key [[$driver getInst] getName]/A
+      dict set ::group_pins $key [list $key]
+      dict set ::group_site $key [$driver getInst]
+    } else {
+      set key [$net getName]
+      dict set ::group_pins $key $pins
+      dict set ::group_site $key [$driver getInst]
     }
-    dict lappend groups [$head getName]/$pin {*}$arrivals
+    dict lappend groups $key {*}$arrivals
   }
   return $groups
 }
@@ -149,22 +193,39 @@ proc clock_groups {} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set trim_buffer BUFx4_ASAP7_75t_$primary_suffix
-set trim_step 24.0
+set trim_step 27.0
 set trim_report [open $output_dir/trim.rpt w]
+set target 0.0
+set trimmed [dict create]
 for {set round 0} {$round < 3} {incr round} {
   sta::worst_slack_cmd max
-  set means [dict map {pin arrivals} [clock_groups] {
+  set means [dict map {group arrivals} [clock_groups] {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
   }]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  # What the last round's buffers added, where a group kept its name
+  set steps {}
+  dict for {group before} $trimmed {
+    if {[dict exists $means $group]} {
+      lassign $before mean count
+      lappend steps [expr {([dict get $means $group] - $mean) / $count}]
+    }
+  }
+  if {[llength $steps]} {
+    set steps [lsort -real $steps]
+    puts $trim_report [format "  the last round's buffers added %.1f to %.1f ps each, median %.1f ps (%d groups)" \
+      [lindex $steps 0] [lindex $steps end] [lindex $steps [expr {[llength $steps] / 2}]] [llength $steps]]
+  }
+  set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $means]])}]
   set inserted 0
-  dict for {pin mean} $means {
-    set count [expr {int(round(($target - $mean) / $trim_step))}]
-    lassign [split $pin /] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    lassign [$inst getLocation] x y
+  set trimmed [dict create]
+  dict for {group mean} $means {
+    set count [expr {int(floor(($target - $mean) / $trim_step))}]
+    if {$count > 0} {
+      dict set trimmed $group [list $mean $count]
+    }
+    lassign [[dict get $group_site $group] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $trim_buffer -load_pins [lmap name [dict get $group_pins $group] {get_pins $name}] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_trim_${round}_$inserted -net_name clock_trim_${round}_$inserted
       incr inserted
@@ -173,8 +234,9 @@ for {set round 0} {$round < 3} {incr round} {
   set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
   puts $trim_report [format "round %d: %d groups, target %.1f ps, spread %.1f ps, %d buffers" \
     $round [dict size $means] $target $spread $inserted]
-  foreach {pin mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
-    puts $trim_report [format "  %.1f ps %s" $mean $pin]
+  set sorted [lsort -real -decreasing -stride 2 -index 1 $means]
+  foreach {group mean} [concat [lrange $sorted 0 19] [lrange $sorted end-9 end]] {
+    puts $trim_report [format "  %.1f ps %s" $mean $group]
   }
   flush $trim_report
   if {$inserted == 0} {
