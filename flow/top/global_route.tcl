@@ -45,6 +45,10 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $output_dir/congestion_incremental.rpt
 report_stage repaired -global_routing
+# The spine's registers on the routed estimates, to set beside the partition
+# pins' arrivals below: the tree stage balances the two on placement
+# estimates, which read a partition pin 30 ps later than global route does.
+report_register_latency $output_dir/registers.rpt
 
 # Slack at each corner, and the clock's arrival at each partition's pin
 set stream [open $output_dir/corners.rpt w]
