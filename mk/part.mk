@@ -111,11 +111,13 @@ endef
 $(eval $(call part_eco_round,eco,detail_route))
 $(eval $(call part_eco_round,eco2,eco))
 
-# Slew on the second round's route: drivers of nets over the limit take the
-# SLVT flavour, which keeps every wire (eco2_slew.odb)
+# Setup and slew on the second round's route: cells on paths that miss setup
+# and drivers of nets over the limit take the SLVT flavour, which keeps every
+# wire (eco2_slew.odb)
 $(PART_BUILD)/eco2.spef: $(PART_BUILD)/eco2.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2.log,EXTRACT_FROM=eco2)
-$(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl $(PART_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl flow/common/setup_swap.tcl $(PART_FUNC_SDC) \
+  $(FLOW_COMMON)))
 $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PART_SUMS)/slew_swap.sum
 	$(call part_openroad,flow/part/slew_swap.tcl,$(PART_BUILD)/eco2_slew.log,SLEW_FROM=eco2)
 

@@ -156,7 +156,8 @@ $(eval $(call top_eco_round,eco2,eco_route))
 # Flavour swaps on the second round's route: cells on paths that miss setup,
 # and drivers of nets over the slew limit, take the SLVT flavour, which keeps
 # every wire (vt_swap)
-$(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/top/corners.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+$(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/common/setup_swap.tcl flow/top/corners.tcl $(TOP_SDC) \
+  $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/vt_swap/txg_top.odb: $(TOP_BUILD)/eco2_route/txg_top.odb $(TOP_BUILD)/extract/eco2_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap,vt_swap,SWAP_FROM=eco2_route SWAP_NAME=vt_swap)

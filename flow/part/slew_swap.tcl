@@ -1,4 +1,5 @@
-# txg_part drivers of nets over the slew limit swapped to SLVT on the routed database
+# txg_part cells on paths that miss setup, and drivers of nets over the slew
+# limit, swapped to SLVT on the routed database
 source [file dirname [info script]]/../common/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count 4
@@ -18,12 +19,22 @@ foreach corner {ss tt ff} {
 set ::clock_tree_built 1
 read_sdc constraints/txg_part_func.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Setup: run 18's sign-off found 11 endpoints of the tag table's head
+# registers at up to -2.2 ps at SS, on paths from the drain's picked queue
+# through RVT and LVT cells, after the second ECO round's session had read
+# +10.0 ps on the first round's parasitics. A swap keeps 8 ps of hold at
+# its output, the ECO's hold margin.
+source [file dirname [info script]]/../common/setup_swap.tcl
+set setup_report [open build/part/reports/${from}_setup_swap.txt w]
+swap_setup_paths $setup_report 8.0
+close $setup_report
 
 # A flavour keeps the cell's footprint and pins, so every wire stays as
 # routed. Run 15's second ECO round left one BUFx10 on the write data bus
 # 0.9 ps over the limit at FF, on 3 of its 69 loads.
-set block [ord::get_db_block]
-set db [ord::get_db]
 set report [open build/part/reports/${from}_slew_swap.txt w]
 for {set round 1} {$round <= 3} {incr round} {
   set listing build/part/reports/${from}_slew_violators.txt
