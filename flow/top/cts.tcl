@@ -94,9 +94,6 @@ set clock_buffers [list BUFx4_ASAP7_75t_$clock_flavour BUFx8_ASAP7_75t_$clock_fl
   BUFx12_ASAP7_75t_$clock_flavour]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
-foreach iterm [[$clock_port getNet] getITerms] {
-  set spine_root [$iterm getInst]
-}
 
 # Long clock wires are buffered before the trim reads the groups' means:
 # trimmed before the repair, the first target was 685.4 ps, set by a
@@ -271,7 +268,13 @@ foreach pin $partition_pins {
   lassign [$pin getAvgXY] found x y
   dict lappend taps [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}] $pin
 }
-set branch_roots [dict create spine $spine_root]
+# The spine's branch is every load of the clock port's net but the
+# partitions' root: the builder hangs the ungated registers' tree and the
+# gates' tree on the port apart, and after the wire repair both sit behind a
+# repeater. A delay taken at one root alone (the last load of the port's net
+# right after the builder, as before) left the ungated registers' tree 50 ps
+# early in run 18's first try, and its port registers missed setup by 14 ps.
+set branch_roots [dict create spine ""]
 dict for {side pins} $taps {
   lassign [[lindex $pins 0] getAvgXY] found x y
   dict set branch_roots $side [clock_buffer partition_clock_$side $pin_x $y \
@@ -311,9 +314,20 @@ for {set step 0} {$step < 60} {incr step} {
     break
   }
   foreach branch [dict keys $early] {
-    set root [dict get $branch_roots $branch]
-    lassign [$root getLocation] x y
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$root getName]/A] \
+    if {$branch eq "spine"} {
+      set loads {}
+      foreach iterm [[$clock_port getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "partition_clock_root"} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [$partition_root getLocation] x y
+    } else {
+      set root [dict get $branch_roots $branch]
+      set loads [get_pins [$root getName]/A]
+      lassign [$root getLocation] x y
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_delay_${branch}_$step -net_name clock_delay_${branch}_$step
   }
