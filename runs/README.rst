@@ -298,5 +298,25 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers
      - 8,861 (before the swaps)
      - "the top's third ECO round"
+   * - 18
+     - ``txg_part``, rebuilt with an SLVT clock tree, setup swaps in the last stage
+     - synthesis to GDS and views; whole sign-off run (passes)
+     - +1.1 (sign-off); -2.2 before the setup swaps
+     - 0
+     - +2.3 at FF (sign-off)
+     -
+     - 0 router markers, DRC 0
+     - 7,884
+     - "both levels rebuilt from an empty build folder, with shorter clock trees"
+   * - 18
+     - ``txg_top``, rebuilt on run 18's partition with an SLVT clock tree
+     - tree, global route; detailed route running
+     - +18.2 (global route, after repair)
+     - 0
+     - -2.3 at FF (global route, 1 endpoint)
+     - 0
+     -
+     -
+     - "both levels rebuilt from an empty build folder, with shorter clock trees"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 15, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 16, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 16, drawn by ``flow/top/image.tcl``).
