@@ -1,7 +1,7 @@
 Run 18: both levels rebuilt from an empty build folder, with shorter clock trees
 ================================================================================
 
-Run 17's build folder was lost with a change of machine, so both levels are built again from synthesis, and this run takes the clock tree changes that the clock report's 600 ps of insertion delay asks for at both levels (record "Run 17: the top's third ECO round", section "Clock trees against 600 ps"). Every stage ran from make on an empty build folder, at eight threads for the partition's detailed route, twelve for the ECO routes and four elsewhere, as the scripts set.
+Run 17's build folder was lost with a change of machine, so both levels are built again from synthesis, and this run takes the clock tree changes that the clock report's 600 ps of insertion delay asks for at both levels (record "Run 17: the top's third ECO round", section "Clock trees against 600 ps"). Every stage ran from make on an empty build folder, at the thread counts that the scripts set (eight for the partition's detailed route, twelve for its ECO routes).
 
 Partition: the tree in SLVT buffers
 -----------------------------------
