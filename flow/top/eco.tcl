@@ -108,6 +108,127 @@ foreach name {core_clk core_rst_n} {
   }
 }
 
+# Partition branch and early registers, on extracted parasitics (first round)
+# The tree stage balances the partitions' branch on placement estimates,
+# which read its long upper-layer wires about 45 ps slower than extraction
+# (run 18: the pins at 199 to 212 ps estimated, 149 to 155 ps extracted),
+# and it counts a partition's tree by the view's max_clock_tree_path. Flat
+# (run 18, routed top), the partitions' registers were then clocked 108 ps
+# before the spine's (medians 417 and 526 ps, late at SS), against 100 ps of
+# allowed skew. Here each branch counts a partition's tree by the middle of
+# the view's min_clock_tree_path and max_clock_tree_path, and takes a delay
+# buffer (BUFx4, about 24 ps at SS) ahead of its root until it is no longer
+# ahead of the spine's mean: rounded up, since flat timing read the
+# partitions' registers a further 26 ps earlier than this count does (a
+# faster partition pin on its own parasitics, and the tree's late tail).
+# The tree stage's skew trim counts only scan flops, so the reset
+# synchronisers' registers stayed 110 to 140 ps ahead of the mean (run 18):
+# any register more than 30 ps ahead of its clock's mean gets a chain of
+# delay buffers of its own at its clock pin, one for each 25 ps.
+proc view_clock_tree_paths {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+    error "$lib_file states no time unit"
+  }
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;.*?cell_rise\(scalar\)\s*\{\s*values\s*\(\s*"([^"]*)"}]
+    if {![regexp $pattern $text -> value]} {
+      error "$lib_file has no rising ${kind}_clock_tree_path on its clock pin"
+    }
+    lappend paths [expr {$unit eq "ns" ? 1000.0 * $value : $value}]
+  }
+  return $paths
+}
+proc branch_delay_chain {name loads location count} {
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name ${name}_$stage -net_name ${name}_${stage}_net
+    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    $net setSigType CLOCK
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set loads [get_pins [$buffer getName]/A]
+  }
+}
+if {$round eq "eco"} {
+  source $::env(FLOW_DIR)/top/partition_latency.tcl
+  set balance_report [open $output_dir/branch_balance.txt w]
+  lassign [view_clock_tree_paths $::env(PART_LIB)] tree_min tree_max
+  set tree_middle [expr {($tree_min + $tree_max) / 2.0}]
+  puts $balance_report [format "partition view at SS: min_clock_tree_path %.1f ps, max_clock_tree_path %.1f ps, middle %.1f ps" \
+    $tree_min $tree_max $tree_middle]
+  set branch_pins [dict create]
+  foreach iterm [partition_clock_pins] {
+    dict lappend branch_pins [[[$iterm getNet] getFirstOutput] getInst] $iterm
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    sta::find_timing -full_update
+    set spine [mean_clock_arrival core_clk slow]
+    set early 0
+    dict for {root iterms} $branch_pins {
+      set arrivals {}
+      foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/core_clk]
+        lappend arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
+      }
+      set branch [expr {1e12 * [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $tree_middle}]
+      puts $balance_report [format "step %d: %s, pins %.1f ps, registers %.1f ps, spine's mean %.1f ps" $step \
+        [$root getName] [expr {$branch - $tree_middle}] $branch $spine]
+      if {$branch < $spine} {
+        incr early
+        lassign [$root getLocation] x y
+        branch_delay_chain branch_delay_[$root getName]_$step [get_pins [$root getName]/A] \
+          [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] 1
+      }
+    }
+    if {$early == 0} {
+      break
+    }
+  }
+  if {$early} {
+    error "ECO: the partitions' branch is still ahead of the spine after $step buffers"
+  }
+  close $balance_report
+
+  set early_report [open $output_dir/early_registers.txt w]
+  sta::find_timing -full_update
+  set chains 0
+  foreach clock_name {core_clk fab_clk} {
+    set mean [mean_clock_arrival $clock_name slow]
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {![get_property $pin is_register_clock]} {
+        continue
+      }
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals $clock_name slow]} {
+        continue
+      }
+      set arrival [expr {1e12 * [dict get $arrivals $clock_name slow]}]
+      if {$arrival >= $mean - 30.0} {
+        continue
+      }
+      set count [expr {max(1, int(round(($mean - $arrival) / 25.0)))}]
+      lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+      branch_delay_chain early_clock_delay_$chains [list $pin] \
+        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $count
+      puts $early_report [format "%s: %.1f ps at SS against %s's mean %.1f ps, behind %d buffers (early_clock_delay_%d_*)" \
+        [get_full_name $pin] $arrival $clock_name $mean $count $chains]
+      incr chains
+    }
+  }
+  close $early_report
+  puts "ECO: $chains registers behind delay buffers of their own"
+  sta::find_timing -full_update
+  report_eco_timing "after the partitions' branch and the early registers" a
+}
+
 # Registers far from their clock leaf (from the second round on)
 # The tree builder hung run 15's u_spine.opening[1] on a leaf buffer 146 um
 # away: its clock pin saw 255.9 ps of slew at TT (the limit is 60 ps), and
