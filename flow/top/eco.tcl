@@ -50,6 +50,28 @@ if {$round ni {eco eco2}} {
 }
 set block [ord::get_db_block]
 
+# Nets named as an instance
+# The tree stage named the partitions' branch nets and the split clock
+# gates' output nets after the cells that drive them. In the SPEF, a node
+# NET:N of such a net reads as pin N of that cell, which the timer does not
+# find (STA-1652), and the wire pieces at those nodes are lost: run 18's
+# detailed route lost 4,390 nodes so, on the partitions' branch and the split
+# gates' nets (sta on its extraction). Such a net takes the suffix _net once
+# the parasitics are read, which keeps them in this session, and the next
+# extraction writes the new name.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+    error "ECO: net $name, named as an instance, cannot take the name ${name}_net"
+  }
+  incr renamed
+}
+puts "ECO: $renamed nets named as an instance renamed"
+
 proc report_eco_timing {heading mode} {
   set stream [open $::output_dir/eco_timing.txt $mode]
   puts $stream $heading
