@@ -67,6 +67,10 @@ for session in arguments.sessions:
         development |= parasitics != "extracted" or ["development", "0"] not in rows
         unclocked = next(int(row[1]) for row in rows if row[0] == "unclocked")
         record(session, f"{name}_unclocked_sinks", str(unclocked), "-", None)
+        # A node that the SPEF reader does not find loses its wire pieces.
+        warnings = next((int(row[1]) for row in rows if row[0] == "spef_warnings"), None)
+        record(session, f"{name}_spef_warnings", "missing" if warnings is None else str(warnings), "0",
+               warnings == 0, "warnings of the SPEF reader")
 
     # Insertion delay, skew and slew at register and SRAM clock pins
     pins = collections.defaultdict(list)

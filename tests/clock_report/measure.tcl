@@ -10,6 +10,7 @@ set figures [open $reports/clock.txt w]
 puts $figures "session $mode $corner [expr {$alone ? "alone" : "flat"}]"
 puts $figures "parasitics $parasitics"
 puts $figures "development $development"
+puts $figures "spef_warnings $spef_warnings"
 
 # Slew limits that the SDC set
 foreach call $max_transitions {

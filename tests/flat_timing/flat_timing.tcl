@@ -72,6 +72,7 @@ foreach name $drivers {
 }
 puts $figures "annotation loadless $loadless"
 puts $figures "annotation loadless_ports $loadless_ports"
+puts $figures "annotation spef_warnings $spef_warnings"
 
 # Registers that the top's port budgets count from
 foreach key [lsort [array names ::clock_arrival::chosen]] {

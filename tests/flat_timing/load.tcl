@@ -76,14 +76,27 @@ proc read_parasitics {path {instance ""}} {
   }
   set divider [lindex [exec grep -m1 DIVIDER $path] 1]
   sta::set_path_divider $divider
-  if {$instance eq ""} {
-    read_spef $path
-  } else {
-    read_spef -path $instance $path
+  # The reader's warnings are counted: a node that it does not find (a net
+  # named as a cell reads NET:N as that cell's pin N) loses its wire pieces
+  # while the driver still counts as annotated.
+  sta::redirect_string_begin
+  set failed [catch {
+    if {$instance eq ""} {
+      read_spef $path
+    } else {
+      read_spef -path $instance $path
+    }
+  } error]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} {
+    error $error
   }
+  incr ::spef_warnings [regexp -all -line {^Warning \d+: } $messages]
   sta::set_path_divider /
 }
 set parasitics extracted
+set spef_warnings 0
 if {$alone} {
   read_parasitics $part_out/parasitics/$corner.spef
 } else {

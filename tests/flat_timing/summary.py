@@ -73,10 +73,12 @@ for session_name in arguments.sessions:
         for miss in misses:
             lines.append(f"unannotated {session} {miss}")
         detail = (f"{loaded} unannotated and {annotation.get('partial')} partially annotated drivers with loads, "
-                  f"{annotation.get('loadless')} load-less drivers skipped ({annotation.get('loadless_ports')} ports)")
+                  f"{annotation.get('loadless')} load-less drivers skipped ({annotation.get('loadless_ports')} ports), "
+                  f"{annotation.get('spef_warnings')} warnings of the SPEF reader")
         if misses:
             detail += ", nets " + ", ".join(misses[:4]) + (f" and {len(misses) - 4} more" if len(misses) > 4 else "")
-        passed = "loadless" in annotation and loaded == len(misses) == 0 and annotation.get("partial") == 0
+        passed = ("loadless" in annotation and loaded == len(misses) == 0 and annotation.get("partial") == 0
+                  and annotation.get("spef_warnings") == 0)
         check(session, "parasitics", passed, detail)
 
     # Port budget references
