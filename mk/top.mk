@@ -32,8 +32,8 @@ top_run = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(3) $(call TOP_TIME,$(TOP_BU
   || (tail -n 30 $(TOP_BUILD)/$(1)/$(1).log; exit 1)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
-  top-cts top-global-route top-detail-route top-eco top-eco-route top-eco2 top-eco2-route top-vt-swap top-eco3 \
-  top-eco3-route top-vt-swap3 top-final top-gds top
+  top-cts top-global-route top-detail-route top-eco top-eco-route top-branch-swap top-eco2 top-eco2-route \
+  top-vt-swap top-eco3 top-eco3-route top-vt-swap3 top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -47,6 +47,7 @@ top-global-route: $(TOP_BUILD)/global_route/txg_top.odb
 top-detail-route: $(TOP_BUILD)/detail_route/txg_top.odb
 top-eco: $(TOP_BUILD)/eco/txg_top.odb
 top-eco-route: $(TOP_BUILD)/eco_route/txg_top.odb
+top-branch-swap: $(TOP_BUILD)/branch_swap/txg_top.odb
 top-eco2: $(TOP_BUILD)/eco2/txg_top.odb
 top-eco2-route: $(TOP_BUILD)/eco2_route/txg_top.odb
 top-vt-swap: $(TOP_BUILD)/vt_swap/txg_top.odb
@@ -152,7 +153,14 @@ $(TOP_BUILD)/$(1)_route/txg_top.odb: $(TOP_BUILD)/$(1)/txg_top.odb $(TOP_SUMS)/$
 	$$(call top_run,$(1)_route,eco_route,ECO_NAME=$(1))
 endef
 $(eval $(call top_eco_round,eco,detail_route))
-$(eval $(call top_eco_round,eco2,eco_route))
+# The partitions' clock branch balanced by flavour on the first round's route
+# (branch_swap), which keeps every wire; the second round starts from it.
+$(eval $(call top_sum,branch_swap,flow/top/branch_swap.tcl flow/top/corners.tcl flow/top/partition_latency.tcl \
+  $(TOP_SDC) $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/branch_swap/txg_top.odb: $(TOP_BUILD)/eco_route/txg_top.odb $(TOP_BUILD)/extract/eco_route.spef \
+    $(TOP_SUMS)/branch_swap.sum
+	$(call top_run,branch_swap,branch_swap,SWAP_FROM=eco_route)
+$(eval $(call top_eco_round,eco2,branch_swap))
 # Flavour swaps on the second round's route: cells on paths that miss setup,
 # and drivers of nets over the slew limit, take the SLVT flavour, which keeps
 # every wire (vt_swap)
