@@ -205,6 +205,76 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# Hold: endpoints under 3 ps of hold at FF whose paths have no pin with
+# the setup slack for a hold cell (run 19's second round left two at -17.7
+# and -4.3 ps: host port inputs into the device router's rready and
+# occupancy registers, whose clock leaf is 111 ps after the port budgets'
+# reference register at FF). The data path's cells, nearest the endpoint
+# first, take the next slower flavour (SLVT to LVT, LVT to RVT), one step at
+# a time, while the swapped cell keeps 10 ps of setup slack at SS, until the
+# endpoint has 3 ps of hold. Registers and clock gates keep their cells.
+proc slower_cell {cell} {
+  set name [get_property $cell ref_name]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set slower ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]
+  set master [$::db findMaster $name]
+  set slower_master [$::db findMaster $slower]
+  if {$slower_master eq "NULL"} {
+    return ""
+  }
+  if {[$slower_master getWidth] != [$master getWidth] || [$slower_master getHeight] != [$master getHeight]} {
+    error "hold swap: $slower does not match the footprint of $name"
+  }
+  return $slower
+}
+set hold_target 3.0
+set setup_keep 10.0
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_target] {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend cells [list [get_cells -of_objects $pin] $pin]
+  }
+  lappend hold_ends [list [$path_end pin] $cells]
+}
+puts $report "hold: [llength $hold_ends] endpoints under $hold_target ps"
+foreach entry $hold_ends {
+  lassign $entry endpoint cells
+  set before [get_property $endpoint slack_min]
+  set swaps 0
+  foreach cell $cells {
+    lassign $cell inst pin
+    while {[get_property $endpoint slack_min] < $hold_target} {
+      set slower [slower_cell $inst]
+      if {$slower eq ""} {
+        break
+      }
+      set name [get_property $inst ref_name]
+      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_keep} {
+        replace_cell $inst [lindex [get_lib_cells */$name] 0]
+        break
+      }
+      puts $report "hold: [get_full_name $inst] $name to $slower"
+      incr swaps
+    }
+  }
+  puts $report [format "hold: %s from %.1f to %.1f ps, %d swaps" [get_full_name $endpoint] $before \
+    [get_property $endpoint slack_min] $swaps]
+}
+flush $report
+
 slew_violators $output_dir/slew_violators.txt
 close $report
 # After replace_cell this session's worst slack at a scene read -1,401.6 ps
