@@ -359,24 +359,24 @@ One ``core_clk`` tree runs from the pin at the north edge, above the spine, down
      - Measured (ps)
    * - ``core_clk`` pin to each partition's clock pin
      - 300
-     - 330 to 351 at global route (run 8)
+     - 224.9 (south) and 229.7 (north) at the branch roots, flat, extracted (run 19)
    * - Partition clock pin to its flops and SRAM clock pins
      - 250
-     - 317 mean, 129 of skew, after routing (run 7)
+     - 269.2 to 271.4 mean, flat, extracted (run 19)
    * - Insertion at the partitions' flops
      - 550
-     - 647 to 668, the sum of the two rows above (runs 7 and 8)
+     - 501.6 to 576.8, flat, extracted (run 19)
    * - Insertion at the spine's flops, balanced to the partitions'
      - 550
-     - 724 mean at global route (run 8)
+     - 497.2 to 588.9, median 526.1, flat, extracted (run 19)
    * - Insertion limit
      - 600
      -
    * - Skew across both levels (limit 100)
      - under 60
-     - not yet measured on a routed top
+     - 91.7 at SS, 103.6 at TT, 112.7 at FF (run 19)
 
-The budget is not met. The partition's tree takes 67 ps more than its share: its gated branches were brought up to the ungated registers' mean by delay chains, and its leaves are BUFx8 and BUFx12 cells on M4 to M6. The top's tree takes 30 to 50 ps more than its share on the way down the spine. Meeting 600 ps needs both trees shorter; the budget stands as the target.
+All figures are at SS unless named. Insertion meets the limit, 11 ps under it, and skew meets it at SS only: the partition's tree takes about 20 ps more than its share, and a few spine registers far from their leaf buffers come 50 to 60 ps after the spine's median. The partitions' branch is balanced to the spine's mean twice: by the tree stage on placement estimates, which read its long upper-layer wires about 45 ps slower than extraction, and again on the extracted parasitics of the routed top (record "Run 19: the top's clock branch balanced on whole parasitics").
 
 Each partition's SDC states the top's 300 ps as the source latency of ``core_clk``, and the flat extracted latency from the top's pin to each partition's clock pin must lie within 25 ps of it (275 to 325 ps). Each partition port is registered within a few microns of its pin, so the paths between the levels are short flop-to-flop paths that are timed with both trees in view.
 

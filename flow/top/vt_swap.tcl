@@ -207,7 +207,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 # Hold: endpoints under 3 ps of hold at FF whose paths have no pin with
 # the setup slack for a hold cell (run 19's second round left two at -17.7
-# and -4.3 ps: host port inputs into the device router's rready and
+# and -4.3 ps: device port inputs (dev_rid) into the device router's rready and
 # occupancy registers, whose clock leaf is 111 ps after the port budgets'
 # reference register at FF). The data path's cells, nearest the endpoint
 # first, take the next slower flavour (SLVT to LVT, LVT to RVT), one step at

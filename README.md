@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off** as a whole. Run 18 rebuilt both levels from an empty build folder, with clock trees of SLVT buffers at both levels for the flat insertion delay. The partition is signed off: its whole sign-off run on run 18's layout (recorded in `runs/signoff.csv`) ends `SIGNOFF PASS txg_part` with 27 checks passed, setup +1.1 ps at SS and hold +2.3 ps at FF among them; run 15's layout, on the earlier tree, had passed too. The top on run 18's partition views has reached global route (setup +18.2 ps at SS, hold -2.3 ps at FF on one endpoint, no overflow; record "Run 18"); its detailed route, ECO rounds, sign-off, flat timing and clock report have not finished, so the top's and the flat figures below are still from runs 16 and 17, on run 15's partition. In run 17 a third ECO round and the flavour swaps again took away the top's setup and slew misses: its whole sign-off run passed slack (36 items) and electrical (13), with corners, LVS, IR drop and mutants, before the machine was shut down with DRC and routing still running, so it gave no verdict and wrote no row. The top's last recorded whole run (run 16) ends SIGNOFF OPEN on setup (-3.1 ps at SS), one pin over the slew limit and the bench stream rate (0.855 against 0.9). Flat across both levels (run 16) the only timing miss is the top's own setup, -3.09 ps at SS; insertion delay and skew miss flat: 682.5 ps at SS against 600, and skew 135.3 ps at SS and 100.8 ps at TT against 100. The open items are listed below and in `signoff/pending`.
+The design is **not signed off** as a whole. The partition is signed off: its whole sign-off run on run 18's layout (recorded in `runs/signoff.csv`) ends `SIGNOFF PASS txg_part` with 27 checks passed, setup +1.1 ps at SS and hold +2.3 ps at FF among them. Run 19 took the top on run 18's partition views from its detailed route through two ECO rounds, a rebalance of the partitions' clock branch and the flavour swaps to its final stage and GDS, and ran its whole sign-off: it fails on clocks (port-register skew up to 75.3 ps against 47.1, at the latest spine register, and clock slew 160.7 ps at TT against 60 on 4 register clock pins), and is open on hold at FF (-16.4 ps, 5 endpoints, device port inputs into the device router's `rready` and occupancy registers), on 2 pins over the slew limit and on the bench stream rate (0.855 against 0.9); setup passes at every corner. Run 19 found that the flow's extraction lost pieces of the top's clock nets that were named as their drivers (the partitions' branch and the split clock gates' nets), so that the branch read about 70 ps faster than it is; those nets are renamed now, and the flat checks fail on any such loss. Flat across both levels (run 19), insertion delay passes (588.9 ps at SS) and skew passes at SS (91.7 ps) but misses at TT and FF (103.6 and 112.7 ps), at one late spine register; flat timing misses only the top's hold at FF (-16.38 ps). The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -19,19 +19,19 @@ The design is **not signed off** as a whole. Run 18 rebuilt both levels from an 
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.878, 0.882, 0.850 (miss) | `make tag-count`, run 5 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 167 of every 1000 halves later, the worst at edge 13 (miss) | `make read-path`, runs 2 and 4 |
 | Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | sign-off, extracted, on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15 and 18 |
-| Core clock, top | as above | run 17, after a third ECO round and the flavour swaps again: slack and electrical pass in the whole sign-off run (36 of 36 and 13 of 13 items), which was cut off before DRC and routing ended; the final stage read setup +1.47 ps at SS and hold +1.91 ps at FF; before those swaps sign-off read setup -1.5 ps at SS (4 endpoints) and hold +22.0 / +14.0 / +1.26 ps at SS / TT / FF (run 17a). Run 16 (recorded): setup -3.1 ps at SS (8 endpoints, `host_rid[7]` into clock gate enables), hold +6.0 ps at FF; flat across both levels (run 16): setup -3.09 ps at SS, hold +1.04 ps at FF inside a partition | runs 16 and 17 |
+| Core clock, top | as above | whole sign-off run 19 (recorded; two ECO rounds, the partitions' branch rebalanced, flavour swaps): setup passes at every corner (+0.45 ps at SS in the final stage), hold -16.4 ps at FF on 5 endpoints (device port input `dev_rid[6]` into the device router's `rready` register, miss); flat across both levels: setup +0.45 ps at SS, hold -16.38 ps at FF on the same paths, nothing inside a partition misses. Run 17 (third ECO round, unrecorded): slack and electrical passed; run 16 (recorded): setup -3.1 ps at SS | runs 16, 17 and 19 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 53,381 placed with tree, repair and hold cells after two ECO rounds (47,748 before them), 9,203 flops, 40 tags | runs 7 and 15 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
 | Partition utilization | 54% | 59.2% routed after two ECO rounds (sign-off's figure, macros counted; 57.9% without the ECO), outline 131.328 x 259.2 um | runs 7 and 15 |
 | Scan chains per partition | eight of at most 1,200 flops | eight of 1,151 | run 3 |
-| SLVT share | at most 32% of cells | 7.81% of 264,746 standard cells, flat (pass) | run 16, `make clock-report` |
-| Insertion delay | at most 600 ps, flat | 682.5 ps at SS (miss), 523.4 at TT, 432.7 at FF, flat, at a host router read buffer register whose clock gate's trim buffers the flavour swaps made RVT; partition alone 320.5 ps mean at SS; the top reaches the partition clock pins at 239.5 (south) and 268.7 ps (north) at SS; run 15: 691.4 ps at SS, at `u_spine.opening[1]` | run 16, `make clock-report` |
-| Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 135.3 ps at SS, 100.8 at TT (miss), 81.1 at FF, from a host router read buffer register to a partition's aligner register; run 15: 142.9, 136.2 and 134.6 ps | run 16, `make clock-report` |
-| Port clock latency, hold-buffer area | within 25 ps; under 10% | each partition within -7.5 to +5.6 ps of its budget (pass); hold buffers 4.86% of the cell area (pass) | run 16, `make clock-report` |
+| SLVT share | at most 32% of cells | 11.25% of 262,523 standard cells, flat (pass) | run 19, `make clock-report` |
+| Insertion delay | at most 600 ps, flat | 588.9 ps at SS (pass), 485.5 at TT, 429.9 at FF, flat, at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`; partitions' registers 501.6 to 576.8 ps at SS; run 16: 682.5 ps at SS | run 19, `make clock-report` |
+| Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 91.7 ps at SS (pass), 103.6 at TT and 112.7 at FF (miss), from that same latest register to a descriptor router or register file register; run 16: 135.3, 100.8 and 81.1 ps | run 19, `make clock-report` |
+| Port clock latency, hold-buffer area | within 25 ps; under 10% | each partition within -9.8 to +5.3 ps of its budget (pass); hold buffers 3.58% of the cell area (pass) | run 19, `make clock-report` |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.53% on VDD (10.7 mV worst) and 1.69% on VSS (11.8 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass); run 10, with the thinner grid: 8.04% and 5.91% | runs 15 and 16 |
 | Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
-| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains of up to 1,151 flops; top: pass, 44 chains with 48,264 scan flops; both on run 16's sign-off netlists (`make scan-shift-part`, `make scan-shift-top`) | run 16 |
+| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains of up to 1,151 flops, on run 18's sign-off netlist (`make scan-shift-part`, run 19); top: FAIL on run 19's netlist, the simulation stopped at its 1,200 s time-out while the top's sign-off and seven sta sessions ran on the machine (not repeated); run 16's netlists passed both (44 chains with 48,264 scan flops at the top) | runs 16 and 19 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 27 of 30 (19 of 20 control) at the partition and 27 of 30 (18 of 20) at the top, in both levels' whole runs 16 with the testbench at this commit. The plan (section "Verification") gives why the others live. | runs 5, 7, 15 and 16 |
 
@@ -70,11 +70,11 @@ The full list, with figures, is `signoff/pending`. In short:
 - The edge-6 bound itself is missed under bank conflicts: the read-path test (`make read-path`, which fails: 167 of every 1000 halves are late, the worst at edge 13), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. Both misses need a shorter write path, which is an architecture change for review.
 - The partition's whole sign-off run on run 18's layout (`signoff run signoff/txg_part.toml -j 6 --record`, recorded, 1,380 s) ends SIGNOFF PASS with 27 checks passed: slack at every corner and mode (setup +1.1 ps at SS, hold +19.4 / +11.0 / +2.3 ps at SS / TT / FF), electrical (no pin over the slew limit, the worst 319.1 ps at SS), clocks (clock slew 52.0 ps at TT, port-register skew 40.6 ps), routing, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), equivalence, gate-level simulation, crossings, IR drop (0.47%), power, bench, coverage and mutants (27 of 30, 19 of 20 control). Its first run on that layout (run 18a) missed setup by 2.2 ps at SS on 11 tag table registers; the partition's last stage now also swaps cells on setup misses to SLVT, which keeps every wire, and took five buffers. Run 15's layout, on the LVT tree, had passed too (runs 15 and 16).
 - The partition's timing ECO runs in two rounds on its routed database (`make part-eco`, `make part-eco2`): the first, from the detailed route, splits clock nets by place; each round repairs slew by resizing drivers and setup by sizing on the extracted parasitics of the route before it, puts in hold cells at SS and FF at the pins that they drive, legalizes only the new and changed cells and routes every net again along the kept guides. A second round must not split clocks of its own: in run 14's trial its split moved one tag's read clock by 70 ps once routed. A last stage (`flow/part/slew_swap.tcl`) swaps the drivers of nets still over the slew limit to their SLVT flavour, which keeps every wire, and the final stage starts from it (`PART_FINAL_FROM=detail_route`, `eco` or `eco2` starts it from an earlier stage).
-- Insertion delay and skew miss flat (`make clock-report`, run 16): 682.5 ps at SS against 600, and skew 135.3 ps at SS and 100.8 ps at TT against 100 (81.1 ps at FF passes), from a host router read buffer register to a partition's aligner register. Run 18 builds both levels' trees anew: SLVT clock buffers at both levels, long clock wires repaired before the partition's gate chains are sized and before the top's skew trim, a trim that no longer passes its target, and the spine's delay buffers ahead of the whole spine. On placement estimates at SS the partition's registers now see the clock 278 to 334 ps after its pin and its SRAMs 326 to 365 ps (run 15: from 275 ps, the latest SRAM 421 ps), and the top's branches end at 513.5 (spine), 506.7 (north) and 520.2 ps (south), against 639.6, 639.2 and 633.3 ps in run 16. Whether that meets 600 and 100 ps flat is for the clock report on run 18's final layout, which has not run. Port clock latency, hold-buffer area (4.86%) and the SLVT share (7.81%) pass (run 16).
-- The top's whole sign-off run 16 (recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 26 checks passed; it is open on setup at SS (-3.1 ps, 8 clock gate enables behind `host_rid[7]`), one pin over the slew limit (363.6 ps, a scan enable pin) and the bench stream rate; hold passes at every corner (+6.0 ps at FF). Run 17 added a third ECO round (`make top-eco3 top-eco3-route`: parasitics read ahead of the SDC as sign-off does, no hold buffer taken out behind a hold cell, trim buffers ahead of clock gates that still miss setup, setup repair without margin) and the flavour swaps again on its route (`make top-vt-swap3`, the final stage's default start). Its whole sign-off run passed slack, electrical, corners, macros, power, LVS, mutants and IR drop, and was cut off by a change of machine before DRC and routing ended, so it has no verdict and no row; the pending rows on the top's slack and electrical items were removed on that reading (record "Run 17"). Run 18's top is built again on the new partition and trees and has reached global route: setup +18.2 ps at SS and hold -2.3 ps at FF (one endpoint) after repair, with no overflow; its first try read -14.2 ps, from a flaw in the tree stage that this run mended (record "Run 18"). `make scan-shift-top` (44 chains) and `make scan-shift-part` (8 chains) pass on run 16's netlists.
+- Skew misses flat at TT and FF (`make clock-report`, run 19): 103.6 and 112.7 ps against 100, from `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`, the latest clock pin at every corner (588.9 ps at SS), to the earliest spine registers; at SS insertion (588.9 ps) and skew (91.7 ps) pass. The tree stage still balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the first ECO round and a new stage (`make top-branch-swap`) balance the branch again on extracted parasitics (record "Run 19"). The tree stage's own fixes are on the branch `cts-balance`, not yet built, since they rebuild the top from its tree.
+- The top's whole sign-off run 19 fails on clocks: port-register skew 62.7 / 69.8 / 75.3 ps at SS / TT / FF against 47.1, at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`, and clock slew 160.7 ps at TT against 60 on 4 register clock pins far from their leaf buffers (`u_spine.u_desc_router.port_data[85]` the worst), which the second ECO round moved only halfway. It is open on hold at FF (-16.4 ps, 5 endpoints: device port inputs into the device router's `rready` and occupancy registers, whose clock leaf comes 111 ps after the port budgets' reference register at FF, and whose paths have no pin with the setup slack for a hold cell) and on slew (2 pins over 320 ps at SS, the scan input fed by `u_spine.opening[1]` at 405.9 ps, and 1 at TT), besides the bench stream rate; setup passes at every corner. The final stage now starts from the second round's flavour swaps; the third ECO round (`make top-eco3 top-eco3-route top-vt-swap3`), which in run 17 took the top's last misses away, did not fit in this run. `make scan-shift-part` passes on run 18's partition netlist; `make scan-shift-top` timed out (1,200 s) on run 19's netlist while the machine was loaded, and passed on run 16's.
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
-- Flat timing (`make flat-timing`) on both levels' run-16 sign-off netlists and parasitics fails on setup at SS in the func mode (-3.09 ps, 8 endpoints, the top's gate enables); hold passes in every session (+1.04 ps at FF, inside a partition) and so does setup at FF and in the shift mode. Run 15 had setup -33.9 ps and hold -20.9 ps at FF. Its parasitics item passes and counts the drivers that have no load (the trees' `clkload` dummy-load cells and 7 unread input ports) apart. `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 15's parasitics (not repeated on run 16's).
-- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about nine hours (the partition with its ECO rounds about three, the top with three ECO rounds about five, the sign-off runs and project checks about one), longer than a working session. Run 18 started from an empty build folder: the partition's stages ran through `make part-final part-views` and its sign-off, and `make signoff` went on with the top, whose detailed route was running when this was written; it goes on from the stages kept in the build folder.
+- Flat timing (`make flat-timing`) on both levels' run-19 sign-off netlists and parasitics misses only the top's hold at FF in both modes (-16.38 ps, 6 endpoints, the same paths as the top's sign-off); setup passes in every session (+0.45 ps at SS) and nothing inside a partition misses. Its parasitics item, and the clock report, now count the SPEF reader's warnings and fail on any: run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 15's parasitics (not repeated since).
+- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about nine hours (the partition with its ECO rounds about three; the top about five, each ECO round's route alone 100 to 110 minutes; the sign-off runs and project checks about one), longer than a working session. Runs 18 and 19 ran it from an empty build folder in pieces, and it goes on from the stages kept in the build folder; run 19's clock report sessions ran side by side outside make's lock, with the commands that make gives them, and make then judged them.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
