@@ -140,7 +140,13 @@ Sign-off and the project's checks
             fail port_skew/func/SS/core_clk: 0.062744 ns (at most 0.047059), u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]$_SDFFE_PP0P_/CLK at 0.5542, mean 0.4914; 30 of 8690 port registers over
             fail slew/func/TT: 160.72 ps (at most 60), u_spine.u_desc_router.port_data[85]$_DFF_P_/CLK; 4 of 11456 pins over
 
-Size, structure, design, coverage, bench, equivalence, crossings, RTL, gate-level simulation, placement, grid, mutants, parasitics, corners, macros, power, LVS, IR drop, exceptions, constrained paths and SDC passed. DRC and routing were still running when this record was written, so the run has no verdict line here; the clocks item fails, so it cannot pass.
+Size, structure, design, coverage, bench, equivalence, crossings, RTL, gate-level simulation, placement, grid, mutants, parasitics, corners, macros, power, LVS, IR drop, exceptions, constrained paths and SDC passed. DRC (368 of 1,836 windows, as the deck draws them) and routing passed too; IR drop 1.57% on VDD and 1.75% on VSS (against 2%), power 312.9 mW, mutants 27 of 30 (18 of 20 control), cell area 8,470.2 um\ :sup:`2`, 943,239 um of wire. The run took 2,766 s on 12 jobs, beside the flat sessions, and wrote its row in ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF FAIL txg_top (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+A pending row for the clocks item now follows it.
 
 The clock slew pins are registers that the second round moved halfway from their far leaf buffers towards their data (``build/top/eco2/registers_moved.txt``: ``port_data[85]`` from 194.9 ps of clock slew at SS); the port skew is set by the same late register as the flat clock report.
 

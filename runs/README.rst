@@ -320,13 +320,13 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - "both levels rebuilt from an empty build folder, with shorter clock trees"
    * - 19
      - ``txg_top`` on run 18's partition: detailed route (run 18), two ECO rounds, partition branch rebalanced on whole parasitics, flavour swaps
-     - final stage, GDS; whole sign-off run (fails on clocks; open on hold and slew); flat timing and clock report
+     - final stage, GDS; whole sign-off run (fails on clocks; open on hold, slew and the bench rate); flat timing and clock report
      - +0.45 (final stage and flat, SS)
      - 0
      - -16.4 at FF (sign-off, 5 endpoints)
      - 0
-     - 0 router markers; DRC not finished at this writing
-     - 8,470 (the spine's standard cells, clock report)
+     - 0 router markers; DRC 0
+     - 8,470
      - "the top's clock branch balanced on whole parasitics"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 19, drawn by ``flow/top/image.tcl``).

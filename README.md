@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off** as a whole. The partition is signed off: its whole sign-off run on run 18's layout (recorded in `runs/signoff.csv`) ends `SIGNOFF PASS txg_part` with 27 checks passed, setup +1.1 ps at SS and hold +2.3 ps at FF among them. Run 19 took the top on run 18's partition views from its detailed route through two ECO rounds, a rebalance of the partitions' clock branch and the flavour swaps to its final stage and GDS, and ran its whole sign-off: it fails on clocks (port-register skew up to 75.3 ps against 47.1, at the latest spine register, and clock slew 160.7 ps at TT against 60 on 4 register clock pins), and is open on hold at FF (-16.4 ps, 5 endpoints, device port inputs into the device router's `rready` and occupancy registers), on 2 pins over the slew limit and on the bench stream rate (0.855 against 0.9); setup passes at every corner. Run 19 found that the flow's extraction lost pieces of the top's clock nets that were named as their drivers (the partitions' branch and the split clock gates' nets), so that the branch read about 70 ps faster than it is; those nets are renamed now, and the flat checks fail on any such loss. Flat across both levels (run 19), insertion delay passes (588.9 ps at SS) and skew passes at SS (91.7 ps) but misses at TT and FF (103.6 and 112.7 ps), at one late spine register; flat timing misses only the top's hold at FF (-16.38 ps). The open items are listed below and in `signoff/pending`.
+The design is **not signed off** as a whole. The partition is signed off: its whole sign-off run on run 18's layout (recorded in `runs/signoff.csv`) ends `SIGNOFF PASS txg_part` with 27 checks passed, setup +1.1 ps at SS and hold +2.3 ps at FF among them. Run 19 took the top on run 18's partition views from its detailed route through two ECO rounds, a rebalance of the partitions' clock branch and the flavour swaps to its final stage and GDS, and ran its whole sign-off (recorded in `runs/signoff.csv`: `SIGNOFF FAIL txg_top`, 25 checks passed, DRC and routing among them): it fails on clocks (port-register skew up to 75.3 ps against 47.1, at the latest spine register, and clock slew 160.7 ps at TT against 60 on 4 register clock pins), and is open on hold at FF (-16.4 ps, 5 endpoints, device port inputs into the device router's `rready` and occupancy registers), on 2 pins over the slew limit and on the bench stream rate (0.855 against 0.9); setup passes at every corner. Run 19 found that the flow's extraction lost pieces of the top's clock nets that were named as their drivers (the partitions' branch and the split clock gates' nets), so that the branch read about 70 ps faster than it is; those nets are renamed now, and the flat checks fail on any such loss. Flat across both levels (run 19), insertion delay passes (588.9 ps at SS) and skew passes at SS (91.7 ps) but misses at TT and FF (103.6 and 112.7 ps), at one late spine register; flat timing misses only the top's hold at FF (-16.38 ps). The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `c77f0c8`, the last change to `rtl/`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -28,7 +28,7 @@ The design is **not signed off** as a whole. The partition is signed off: its wh
 | Insertion delay | at most 600 ps, flat | 588.9 ps at SS (pass), 485.5 at TT, 429.9 at FF, flat, at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`; partitions' registers 501.6 to 576.8 ps at SS; run 16: 682.5 ps at SS | run 19, `make clock-report` |
 | Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 91.7 ps at SS (pass), 103.6 at TT and 112.7 at FF (miss), from that same latest register to a descriptor router or register file register; run 16: 135.3, 100.8 and 81.1 ps | run 19, `make clock-report` |
 | Port clock latency, hold-buffer area | within 25 ps; under 10% | each partition within -9.8 to +5.3 ps of its budget (pass); hold buffers 3.58% of the cell area (pass) | run 19, `make clock-report` |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.53% on VDD (10.7 mV worst) and 1.69% on VSS (11.8 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass); run 10, with the thinner grid: 8.04% and 5.91% | runs 15 and 16 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass, run 19; run 16: 1.53% and 1.69%); run 10, with the thinner grid: 8.04% and 5.91% | runs 16, 18 and 19 |
 | Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
 | Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains of up to 1,151 flops, on run 18's sign-off netlist (`make scan-shift-part`, run 19); top: FAIL on run 19's netlist, the simulation stopped at its 1,200 s time-out while the top's sign-off and seven sta sessions ran on the machine (not repeated); run 16's netlists passed both (44 chains with 48,264 scan flops at the top) | runs 16 and 19 |
@@ -71,7 +71,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - The partition's whole sign-off run on run 18's layout (`signoff run signoff/txg_part.toml -j 6 --record`, recorded, 1,380 s) ends SIGNOFF PASS with 27 checks passed: slack at every corner and mode (setup +1.1 ps at SS, hold +19.4 / +11.0 / +2.3 ps at SS / TT / FF), electrical (no pin over the slew limit, the worst 319.1 ps at SS), clocks (clock slew 52.0 ps at TT, port-register skew 40.6 ps), routing, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), equivalence, gate-level simulation, crossings, IR drop (0.47%), power, bench, coverage and mutants (27 of 30, 19 of 20 control). Its first run on that layout (run 18a) missed setup by 2.2 ps at SS on 11 tag table registers; the partition's last stage now also swaps cells on setup misses to SLVT, which keeps every wire, and took five buffers. Run 15's layout, on the LVT tree, had passed too (runs 15 and 16).
 - The partition's timing ECO runs in two rounds on its routed database (`make part-eco`, `make part-eco2`): the first, from the detailed route, splits clock nets by place; each round repairs slew by resizing drivers and setup by sizing on the extracted parasitics of the route before it, puts in hold cells at SS and FF at the pins that they drive, legalizes only the new and changed cells and routes every net again along the kept guides. A second round must not split clocks of its own: in run 14's trial its split moved one tag's read clock by 70 ps once routed. A last stage (`flow/part/slew_swap.tcl`) swaps the drivers of nets still over the slew limit to their SLVT flavour, which keeps every wire, and the final stage starts from it (`PART_FINAL_FROM=detail_route`, `eco` or `eco2` starts it from an earlier stage).
 - Skew misses flat at TT and FF (`make clock-report`, run 19): 103.6 and 112.7 ps against 100, from `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`, the latest clock pin at every corner (588.9 ps at SS), to the earliest spine registers; at SS insertion (588.9 ps) and skew (91.7 ps) pass. The tree stage still balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the first ECO round and a new stage (`make top-branch-swap`) balance the branch again on extracted parasitics (record "Run 19"). The tree stage's own fixes are on the branch `cts-balance`, not yet built, since they rebuild the top from its tree.
-- The top's whole sign-off run 19 fails on clocks: port-register skew 62.7 / 69.8 / 75.3 ps at SS / TT / FF against 47.1, at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`, and clock slew 160.7 ps at TT against 60 on 4 register clock pins far from their leaf buffers (`u_spine.u_desc_router.port_data[85]` the worst), which the second ECO round moved only halfway. It is open on hold at FF (-16.4 ps, 5 endpoints: device port inputs into the device router's `rready` and occupancy registers, whose clock leaf comes 111 ps after the port budgets' reference register at FF, and whose paths have no pin with the setup slack for a hold cell) and on slew (2 pins over 320 ps at SS, the scan input fed by `u_spine.opening[1]` at 405.9 ps, and 1 at TT), besides the bench stream rate; setup passes at every corner. The final stage now starts from the second round's flavour swaps; the third ECO round (`make top-eco3 top-eco3-route top-vt-swap3`), which in run 17 took the top's last misses away, did not fit in this run. `make scan-shift-part` passes on run 18's partition netlist; `make scan-shift-top` timed out (1,200 s) on run 19's netlist while the machine was loaded, and passed on run 16's.
+- The top's whole sign-off run 19 (recorded in `runs/signoff.csv`, 2,766 s) ends SIGNOFF FAIL with 25 checks passed, DRC, routing, LVS, IR drop (1.75%) and mutants among them. It fails on clocks: port-register skew 62.7 / 69.8 / 75.3 ps at SS / TT / FF against 47.1, at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`, and clock slew 160.7 ps at TT against 60 on 4 register clock pins far from their leaf buffers (`u_spine.u_desc_router.port_data[85]` the worst), which the second ECO round moved only halfway. It is open on hold at FF (-16.4 ps, 5 endpoints: device port inputs into the device router's `rready` and occupancy registers, whose clock leaf comes 111 ps after the port budgets' reference register at FF, and whose paths have no pin with the setup slack for a hold cell) and on slew (2 pins over 320 ps at SS, the scan input fed by `u_spine.opening[1]` at 405.9 ps, and 1 at TT), besides the bench stream rate; setup passes at every corner. The final stage now starts from the second round's flavour swaps; the third ECO round (`make top-eco3 top-eco3-route top-vt-swap3`), which in run 17 took the top's last misses away, did not fit in this run. `make scan-shift-part` passes on run 18's partition netlist; `make scan-shift-top` timed out (1,200 s) on run 19's netlist while the machine was loaded, and passed on run 16's.
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
 - Flat timing (`make flat-timing`) on both levels' run-19 sign-off netlists and parasitics misses only the top's hold at FF in both modes (-16.38 ps, 6 endpoints, the same paths as the top's sign-off); setup passes in every session (+0.45 ps at SS) and nothing inside a partition misses. Its parasitics item, and the clock report, now count the SPEF reader's warnings and fail on any: run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 15's parasitics (not repeated since).
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about nine hours (the partition with its ECO rounds about three; the top about five, each ECO round's route alone 100 to 110 minutes; the sign-off runs and project checks about one), longer than a working session. Runs 18 and 19 ran it from an empty build folder in pieces, and it goes on from the stages kept in the build folder; run 19's clock report sessions ran side by side outside make's lock, with the commands that make gives them, and make then judged them.
