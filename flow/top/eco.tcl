@@ -261,7 +261,35 @@ if {$round eq "eco"} {
 # old parasitics in this session, so its repairs read the old place; the
 # next extraction reads the new. Run 16 added this step after run 15's first
 # round, which is kept as it was.
+# Moved halfway, four registers of the desc and dev routers stood 80 to
+# 100 um from their leaf after the second round (run 19: 160.7 ps of clock
+# slew at TT against 60), since their data came from further off, and two of
+# them sit in a fence that ends 90 um from their leaf. From the third round
+# on, such registers stay in place, and those of one leaf get a clock buffer
+# (BUFx4) of their own at their centre, on the leaf's net: the wire's slew
+# then falls on the buffer's input, which has no limit.
 set moved_registers {}
+set far_registers [dict create]
+proc register_setup_slack {register} {
+  set worst ""
+  foreach iterm [$register getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} {
+      continue
+    }
+    set pin [get_pins -quiet [$register getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 if {$from ne "detail_route"} {
   set moved_report [open $output_dir/registers_moved.txt w]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -277,7 +305,13 @@ if {$from ne "detail_route"} {
     }
     lassign [iterm_xy $leaf] x y
     set data [$register findITerm D]
-    if {$data ne "NULL" && [$data getNet] ne "NULL" && [[$data getNet] getFirstOutput] ne "NULL"} {
+    if {$round ni {eco eco2}} {
+      dict lappend far_registers [[$clock_iterm getNet] getName] $pin
+      puts $moved_report [format "%s: clock slew %.1f ps at SS, %.1f um from its leaf %s" [$register getName] $slew \
+        [ord::dbu_to_microns [expr {abs([lindex [iterm_xy $clock_iterm] 0] - $x) + abs([lindex [iterm_xy $clock_iterm] 1] - $y)}]] \
+        [[$leaf getInst] getName]]
+      continue
+    } elseif {$data ne "NULL" && [$data getNet] ne "NULL" && [[$data getNet] getFirstOutput] ne "NULL"} {
       lassign [iterm_xy [[$data getNet] getFirstOutput]] data_x data_y
       set x [expr {int(($x + $data_x) / 2)}]
       set y [expr {int(($y + $data_y) / 2)}]
@@ -297,7 +331,28 @@ if {$from ne "detail_route"} {
       [$register getName] $slew [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
+  set far_buffers 0
+  dict for {net_name pins} $far_registers {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    set name far_clock_buffer_$far_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name $name -net_name ${name}_net
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts $moved_report "$net_name: $count registers behind a clock buffer of their own ($name)"
+    incr far_buffers
+  }
   close $moved_report
+  if {$far_buffers > 0} {
+    sta::find_timing -full_update
+  }
 }
 
 # Early port registers
@@ -422,6 +477,76 @@ dict for {net_name pins} $early_by_net {
 close $clock_report
 puts "ECO: $delayed clock leaves with early port registers"
 report_eco_timing "after the port registers' clocks" a
+
+# Late leaves behind a long wire (from the third round on)
+# Run 19's latest port register, u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1],
+# sat on one of eleven leaf buffers that wire22067, a BUFx16f of the resizer,
+# drove over about 100 um of wire: the leaves came 566 to 589 ps at SS, 40 to
+# 65 ps after the port registers' mean, which failed the port-register skew
+# (75.3 ps at FF against 47.1), the flat skew at TT and FF (112.7 ps at FF
+# against 100) and, as the capture clock of u_spine.u_dev_router.rready,
+# hold at FF (-16.4 ps). Where the latest port register is more than 40 ps
+# after the mean at SS and its leaf's input comes more than 30 ps after the
+# driver of four or more leaves, a driver (BUFx16f) at the leaves' centre
+# takes the wire's delay off them: tried on run 19's layout, 34 to 49 ps at
+# SS, and hold at FF went from -15.6 to +1.8 ps. The device port inputs into
+# these registers then missed setup by up to 36 ps at SS: their paths carry
+# hold cells (225 ps at SS on dev_rid[7] to a write_select register) that
+# the late clock had called for, and the step below that takes hold cells
+# off setup misses, then setup repair, take it up.
+if {$round ni {eco eco2}} {
+  set late_report [open $output_dir/late_leaves.txt w]
+  set latest ""
+  set latest_arrival 0.0
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  set leaf [[[sta::sta_to_db_pin $latest] getNet] getFirstOutput]
+  set leaf_inst [$leaf getInst]
+  set parent_net [[$leaf_inst findITerm A] getNet]
+  set parent [[$parent_net getFirstOutput] getInst]
+  set leaves {}
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  set wire_delay [expr {[get_property [get_pins [$leaf_inst getName]/A] arrival_max_rise]
+    - [get_property [get_pins [$parent getName]/Y] arrival_max_rise]}]
+  puts $late_report [format "latest port register %s at %.1f ps at SS (mean %.1f ps), on %s behind %s, which drives %d leaves;\
+    wire delay to its leaf %.1f ps" [get_full_name $latest] $latest_arrival $mean [$leaf_inst getName] [$parent getName] \
+    [llength $leaves] $wire_delay]
+  if {[llength $leaves] >= 4 && $wire_delay > 30.0 && $latest_arrival > $mean + 40.0} {
+    set before [dict create]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach leaf $leaves {
+      dict set before [$leaf getName] [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+      lassign [iterm_xy [$leaf findITerm A]] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [$leaf getName]/A]
+    }
+    set count [llength $leaves]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name late_leaves_drive -net_name late_leaves_drive_net
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    sta::find_timing -full_update
+    foreach leaf $leaves {
+      puts $late_report [format "%s: %.1f ps at SS, now %.1f ps" [$leaf getName] [dict get $before [$leaf getName]] \
+        [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]]
+    }
+    puts "ECO: the latest port register's $count leaves behind a driver of their own"
+  }
+  close $late_report
+  report_eco_timing "after the late leaves' driver" a
+}
 
 # Repairs
 # Setup is repaired by sizing and threshold swaps alone, which keep every
