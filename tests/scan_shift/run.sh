@@ -95,7 +95,10 @@ iverilog -g2012 -s scan_shift_tb -o "$out/sim" -P scan_shift_tb.TOP=$top_paramet
 echo "scan_shift: Icarus build took $((SECONDS - start)) s"
 
 start=$SECONDS
-timeout 1200 vvp -n "$out/sim" +patterns="$out/patterns.txt" +trace="$out/trace.txt" > "$out/sim.log" 2>&1
+# The top's 1,478 cycles took 922 s on run 19's netlist on an idle machine,
+# and ran past 1,200 s beside a detailed route: the simulation gets an hour
+# before it counts as failed.
+timeout 3600 vvp -n "$out/sim" +patterns="$out/patterns.txt" +trace="$out/trace.txt" > "$out/sim.log" 2>&1
 status=$?
 echo "scan_shift: $cycles shift cycles took $((SECONDS - start)) s"
 [ $status -eq 0 ] && grep -q "^SCAN_SHIFT DONE" "$out/sim.log" || fail "simulation, see $out/sim.log"
