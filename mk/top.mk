@@ -174,13 +174,11 @@ $(eval $(call top_eco_round,eco3,vt_swap))
 $(TOP_BUILD)/vt_swap3/txg_top.odb: $(TOP_BUILD)/eco3_route/txg_top.odb $(TOP_BUILD)/extract/eco3_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap3,vt_swap,SWAP_FROM=eco3_route SWAP_NAME=vt_swap3)
-# The final stage starts from the flavour swaps on the second ECO round's
-# route (run 19: each round's route took 100 to 110 minutes, and a third
-# round did not fit beside sign-off); TOP_FINAL_FROM set to detail_route,
-# eco_route, eco2_route, eco3_route or vt_swap3 starts it from that stage's
-# database. The choice is kept in a file of its own, so that a change of it
+# The final stage starts from the flavour swaps on the third ECO round's
+# route (run 20); TOP_FINAL_FROM set to detail_route, eco_route, eco2_route,
+# vt_swap or eco3_route starts it from that stage's database. The choice is kept in a file of its own, so that a change of it
 # reruns the stage.
-TOP_FINAL_FROM ?= vt_swap
+TOP_FINAL_FROM ?= vt_swap3
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \
