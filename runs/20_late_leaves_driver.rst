@@ -98,6 +98,8 @@ The port skew is now one register's: ``slot_slack[0][1]`` stands 100 um from its
      - pass in all four sessions: setup +0.30 ps at SS (func), hold +5.93 ps at FF, hold +19.74 ps at SS; parasitics with 0 warnings of the SPEF reader
    * - ``make clock-report``
      - pass: insertion 577.6 / 465.2 / 403.5 ps at SS / TT / FF, skew 81.25 / 83.96 / 86.79 ps, in both modes; port clock latency within -9.78 to +5.17 ps of the budget; hold buffers 3.58% of the cell area; SLVT 11.25% of 262,552 cells
+   * - ``make flat-timing-bad-parasitics``
+     - fails as it must: with net ``_00000_`` (driver ``u_spine.u_desc_router.gen_part[1].u_queue.head_valid``) dropped from the top's SPEF, the parasitics check reads 1 unannotated driver with loads and names that net
    * - ``make scan-shift-top``
      - pass: 44 chains holding all 48,264 scan flops, 1,478 shift cycles in 870 s beside the sign-off run (on run 19's netlist, before the route: 922 s on an idle machine)
 

@@ -73,7 +73,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - The clock report passes flat on run 20's sign-off netlists (`make clock-report`): insertion 577.6 ps at SS and skew 81.3 / 84.0 / 86.8 ps at SS / TT / FF, after the third ECO round put a driver of their own at the centre of the eleven leaves that a long resizer wire had made 40 to 65 ps late (run 19: 103.6 and 112.7 ps at TT and FF, miss). The tree stage still balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the ECO rounds and `make top-branch-swap` mend that on extracted parasitics (records "Run 19" and "Run 20"). The tree stage's own fixes are on the branch `cts-balance`, not yet built, since they rebuild the top from its tree.
 - The top's whole sign-off run 20 (recorded in `runs/signoff.csv`, 2,350 s) ends SIGNOFF OPEN, not signed off, with 27 checks passed, slack, electrical and the clock slew among them: setup +0.30 ps at SS, hold +8.5 ps at FF, no pin over the slew limit, clock slew 38.9 ps at TT against 60; DRC, routing, LVS, IR drop (1.57% on VDD, 1.75% on VSS) and mutants (27 of 30, 18 of 20 control) pass. It stays open on clocks: port-register skew 52.6 / 51.1 / 50.9 ps at SS / TT / FF against 47.1, on one of 8,690 port registers, `u_spine.u_dev_router.gen_part[2].u_buffer.slot_slack[0][1]`, which stands 100 um from its clock leaf and which the third round put behind a clock buffer of its own to mend its clock slew; and on the bench stream rate. A first whole run on the same layout failed on slack and electrical only because their pending rows of run 19 still stood (record "Run 20"). A fourth ECO round for that register did not fit in this run (each round's route takes 100 to 110 minutes).
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
-- Flat timing (`make flat-timing`) passes on both levels' run-20 sign-off netlists and parasitics in every session: setup +0.30 ps at SS, hold +5.93 ps at FF (run 19: hold -16.38 ps at FF), nothing inside a partition misses. Its parasitics item, and the clock report, count the SPEF reader's warnings and fail on any (0 here): run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 15's parasitics (not repeated since).
+- Flat timing (`make flat-timing`) passes on both levels' run-20 sign-off netlists and parasitics in every session: setup +0.30 ps at SS, hold +5.93 ps at FF (run 19: hold -16.38 ps at FF), nothing inside a partition misses. Its parasitics item, and the clock report, count the SPEF reader's warnings and fail on any (0 here): run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 20's parasitics (net `_00000_`, the descriptor queue's `head_valid` output; run 15's before).
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about nine hours (the partition with its ECO rounds about three; the top about five, each ECO round's route alone 100 to 110 minutes; the sign-off runs and project checks about one), longer than a working session. Runs 18 and 19 ran it from an empty build folder in pieces, and it goes on from the stages kept in the build folder; the clock report sessions of runs 19 and 20 ran side by side outside make's lock, with the commands that make gives them, and make then judged them. In run 20 the top's first two ECO rounds were not rerun after a change to `flow/top/eco.tcl` that applies from the third round on: their sums were taken again and their outputs marked up to date.
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
