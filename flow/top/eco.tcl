@@ -3,7 +3,7 @@
 # slew, setup and hold repaired on extracted parasitics. Only the new and
 # changed cells move, and only their nets get a new global route;
 # flow/top/eco_route.tcl then routes every net in detail along the guides.
-# A round (ECO_NAME, set by make: eco, eco2, eco3) starts from the detailed
+# A round (ECO_NAME, set by make: eco to eco4) starts from the detailed
 # route, the round before's route or the flavour swaps on it (ECO_FROM), and
 # its extracted parasitics.
 source $::env(FLOW_DIR)/top/corners.tcl
@@ -548,6 +548,122 @@ if {$round ni {eco eco2}} {
   report_eco_timing "after the late leaves' driver" a
 }
 
+# Late port registers onto a nearer leaf (from the fourth round on)
+# The third round of run 20 put u_spine.u_dev_router.gen_part[2].u_buffer.slot_slack[0][1],
+# 100 um from its leaf, behind a clock buffer of its own at its place
+# (far_clock_buffer_2): its clock slew passed, but the wire and the buffer
+# made it the latest port register, 52.6 ps after the mean at SS in
+# sign-off, against 47.1. A leaf buffer of the same tree stood 3.2 um from
+# it, 46 ps earlier (531.4 against 577.6 ps at SS in this session). From the
+# fourth round on, a port register more than 40 ps after the mean at SS takes
+# its clock from the nearest leaf within 30 um whose output comes within 20 ps
+# of the mean and that hangs below the same clock gate (or none), and a
+# clock buffer left with no load goes. The nets whose loads change get a new
+# global route, since the router's incremental mode follows each change of a
+# pin's net. The first version took any leaf, and hung two of the descriptor
+# router's port registers on a leaf behind a queue's clock gate; it was
+# stopped before its route.
+# The first cell up the tree from a clock driver that is not a buffer: a
+# clock gate, or the clock's port.
+proc clock_source {iterm} {
+  while {1} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL"} {
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1} {
+        error "ECO: clock net [$net getName] has neither a driving cell nor one port"
+      }
+      return "port [[lindex $ports 0] getName]"
+    }
+  }
+}
+proc register_leaves {} {
+  set leaves [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![dict exists $leaves [[$driver getInst] getName]]} {
+      set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict set leaves [[$driver getInst] getName] [list $driver $output]
+    }
+  }
+  return $leaves
+}
+if {$round ni {eco eco2 eco3}} {
+  set rehung_report [open $output_dir/late_registers.txt w]
+  sta::find_timing -full_update
+  set leaves [register_leaves]
+  set reach [ord::microns_to_dbu 30.0]
+  set rehung 0
+  foreach entry $arrivals {
+    set pin [lindex $entry 0]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $mean + 40.0} {
+      continue
+    }
+    set clock_iterm [sta::sta_to_db_pin $pin]
+    set old_net [$clock_iterm getNet]
+    set old_driver [[$old_net getFirstOutput] getInst]
+    set old_name [$old_driver getName]
+    set source [clock_source [$old_net getFirstOutput]]
+    lassign [iterm_xy $clock_iterm] x y
+    set best ""
+    set best_distance $reach
+    dict for {name leaf} $leaves {
+      lassign $leaf driver output
+      if {[$driver getInst] eq $old_driver} {
+        continue
+      }
+      lassign [iterm_xy $driver] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $best_distance} {
+        continue
+      }
+      set leaf_arrival [get_property $output arrival_max_rise]
+      if {abs($leaf_arrival - $mean) <= 20.0 && [clock_source $driver] eq $source} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts $rehung_report [format "%s: %.1f ps at SS (mean %.1f ps), no leaf below %s within 30 um and 20 ps of the mean" \
+        [get_full_name $pin] $arrival $mean $source]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [$best getNet]
+    set note ""
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [string match far_clock_buffer_* $old_name]} {
+      set note ", $old_name removed"
+      dict unset leaves $old_name
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+    }
+    sta::find_timing -full_update
+    puts $rehung_report [format "%s: %.1f ps at SS (mean %.1f ps) behind %s, below %s, now %.1f ps on %s, %.1f um away%s" \
+      [get_full_name $pin] $arrival $mean $old_name $source \
+      [get_property $pin arrival_max_rise] [[$best getInst] getName] [ord::dbu_to_microns $best_distance] $note]
+    incr rehung
+  }
+  close $rehung_report
+  puts "ECO: $rehung late port registers on a nearer leaf"
+  report_eco_timing "after the late port registers' leaves" a
+}
+
 # Repairs
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net's extracted wire; new nets would have none. Pin swaps are left out:
@@ -578,8 +694,15 @@ proc partition_pins_over_slew {} {
   }
   return $pins
 }
+# The loop's counter was named round until run 21, and overwrote the round's
+# name: every check of the round after this point found neither eco nor
+# eco2, so the first two rounds of runs 19 and 20 ran the steps meant from
+# the third round on (the gates' trim buffers, the buffers kept behind hold
+# cells, setup repair without a margin), as their reports show
+# (gate_clocks_delayed.txt in the first round's folder). Those steps now run
+# in every round, as they ran.
 set pin_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set pass 0} {$pass < 3} {incr pass} {
   set pins [partition_pins_over_slew]
   if {[llength $pins] == 0} {
     break
@@ -635,13 +758,10 @@ proc hold_buffer_delay {inst_name} {
   }
   return $delay
 }
-# From the third round on, a buffer whose input net is driven by a hold cell
-# stays, since its loads would go to that cell's weak output: run 16's second
-# round left an HB2xp67 driving four loads so.
+# A buffer whose input net is driven by a hold cell stays, since its loads
+# would go to that cell's weak output: run 16's second round left an HB2xp67
+# driving four loads so. This holds in every round (see the slew loop's note).
 proc weak_driver_ahead {cell_name} {
-  if {$::round in {eco eco2}} {
-    return 0
-  }
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $cell_name/A]] -filter "direction == output"] {
     if {[string match HB* [get_property [get_cells -of_objects $pin] ref_name]]} {
       return 1
@@ -775,7 +895,7 @@ if {$from ne "detail_route"} {
   report_eco_timing "after the hold buffers and clock gates" a
 }
 
-# Clock gates still missing setup (from the third round on)
+# Clock gates still missing setup (in every round: see the slew loop's note)
 # Run 16's sign-off left eight read buffer gates of the first partition at
 # up to -3.1 ps, on enables from host_rid whose cells are SLVT already and
 # that sizing does not mend. A gate with less than 0.5 ps of enable slack
@@ -809,57 +929,55 @@ proc gated_registers {gate} {
   return $registers
 }
 set gate_trim_delay 25.0
-if {$round ni {eco eco2}} {
-  set gate_delay_report [open $output_dir/gate_clocks_delayed.txt w]
-  set gate_ends {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max 0.5] {
-    lappend gate_ends [list [$path_end pin] [$path_end slack]]
-  }
-  set delayed_gates 0
-  foreach end $gate_ends {
-    lassign $end pin slack
-    set gate [get_cells -of_objects $pin]
-    if {![string match ICG* [get_property $gate ref_name]]} {
-      continue
-    }
-    set registers [gated_registers $gate]
-    set spare 1e6
-    set latest 0.0
-    foreach register $registers {
-      set value [get_property [get_pins $register/QN] slack_max]
-      if {$value ne "INF" && $value ne ""} {
-        set spare [expr {min($spare, $value)}]
-      }
-      set latest [expr {max($latest, [get_property [get_pins $register/CLK] arrival_max_rise])}]
-    }
-    set figures [format "enable slack %.1f ps, %d registers with %.1f ps of setup slack, the latest clocked %.1f ps\
-      after the port registers' mean" [expr {1e12 * $slack}] [llength $registers] $spare [expr {$latest - $mean}]]
-    if {$spare < 40.0 || $latest + $gate_trim_delay > $mean + 45.0} {
-      puts $gate_delay_report "[get_full_name $gate]: kept, $figures"
-      continue
-    }
-    lassign [iterm_xy [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name gate_clock_delay_$delayed_gates -net_name gate_clock_delay_${delayed_gates}_net
-    [[sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]] getNet] setSigType CLOCK
-    puts $gate_delay_report "[get_full_name $gate]: delayed, $figures"
-    incr delayed_gates
-  }
-  close $gate_delay_report
-  puts "ECO: $delayed_gates clock gates behind a trim buffer"
-  # After these edits the timer's worst slack read -1253.7 ps at SS, where
-  # its paths read -3.0 ps; a full update mends that.
-  sta::find_timing -full_update
-  report_eco_timing "after the clock gates' trim buffers" a
+set gate_delay_report [open $output_dir/gate_clocks_delayed.txt w]
+set gate_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0.5] {
+  lappend gate_ends [list [$path_end pin] [$path_end slack]]
 }
+set delayed_gates 0
+foreach end $gate_ends {
+  lassign $end pin slack
+  set gate [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    continue
+  }
+  set registers [gated_registers $gate]
+  set spare 1e6
+  set latest 0.0
+  foreach register $registers {
+    set value [get_property [get_pins $register/QN] slack_max]
+    if {$value ne "INF" && $value ne ""} {
+      set spare [expr {min($spare, $value)}]
+    }
+    set latest [expr {max($latest, [get_property [get_pins $register/CLK] arrival_max_rise])}]
+  }
+  set figures [format "enable slack %.1f ps, %d registers with %.1f ps of setup slack, the latest clocked %.1f ps\
+    after the port registers' mean" [expr {1e12 * $slack}] [llength $registers] $spare [expr {$latest - $mean}]]
+  if {$spare < 40.0 || $latest + $gate_trim_delay > $mean + 45.0} {
+    puts $gate_delay_report "[get_full_name $gate]: kept, $figures"
+    continue
+  }
+  lassign [iterm_xy [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name gate_clock_delay_$delayed_gates -net_name gate_clock_delay_${delayed_gates}_net
+  [[sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]] getNet] setSigType CLOCK
+  puts $gate_delay_report "[get_full_name $gate]: delayed, $figures"
+  incr delayed_gates
+}
+close $gate_delay_report
+puts "ECO: $delayed_gates clock gates behind a trim buffer"
+# After these edits the timer's worst slack read -1253.7 ps at SS, where
+# its paths read -3.0 ps; a full update mends that.
+sta::find_timing -full_update
+report_eco_timing "after the clock gates' trim buffers" a
 
-# From the third round on, this session reads sign-off's setup slack within
-# 0.1 ps (-3.0 against -3.1 ps), so only endpoints that miss are repaired.
-# With the margin of 10 ps, sizing took one endpoint behind three hold cells
-# from +0.1 to -3.5 ps in run 17's first try.
-set repair_margin [expr {$round in {eco eco2} ? 10 : 0}]
+# This session reads sign-off's setup slack within 0.1 ps (-3.0 against
+# -3.1 ps), so only endpoints that miss are repaired, in every round (see the
+# slew loop's note). With a margin of 10 ps, sizing took one endpoint behind
+# three hold cells from +0.1 to -3.5 ps in run 17's first try.
+set repair_margin 0
 repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap
 report_eco_timing "after slew and setup repair" a
