@@ -696,11 +696,11 @@ proc partition_pins_over_slew {} {
 }
 # The loop's counter was named round until run 21, and overwrote the round's
 # name: every check of the round after this point found neither eco nor
-# eco2, so the first two rounds of runs 19 and 20 ran the steps meant from
-# the third round on (the gates' trim buffers, the buffers kept behind hold
-# cells, setup repair without a margin), as their reports show
-# (gate_clocks_delayed.txt in the first round's folder). Those steps now run
-# in every round, as they ran.
+# eco2, so since the third round came in (run 17), the first two rounds of
+# runs 18 to 20 ran the steps meant from the third round on (the gates' trim
+# buffers, the buffers kept behind hold cells, setup repair without a
+# margin), as their reports show (gate_clocks_delayed.txt in the first
+# round's folder). Those steps now run in every round, as they ran.
 set pin_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set pins [partition_pins_over_slew]
