@@ -338,5 +338,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers; DRC 0
      - 8,473
      - "the top's late leaves behind a driver of their own"
+   * - 21
+     - ``txg_top`` on run 18's partition: run 20's flavour swaps, fourth ECO round (late port registers on a nearer leaf below the same clock gate), flavour swaps
+     - final stage, GDS; whole sign-off run (open on port skew at the late leaves' registers and on the bench rate); flat timing, clock report and top scan shift (pass)
+     - +0.48 (sign-off and flat, SS)
+     - 0
+     - +5.5 at FF (sign-off); +5.52 flat
+     - 0
+     - 0 router markers; DRC 0
+     - 8,475
+     - "the top's late port registers on a nearer leaf"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 20, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 21, drawn by ``flow/top/image.tcl``).
