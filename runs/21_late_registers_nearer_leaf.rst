@@ -72,7 +72,7 @@ The same probe on ``vt_swap4`` with the fourth round's extraction, against ``vt_
      - 556.2 ps
      - 567.7 ps
 
-Every wire is routed again in each round along the kept guides, and the clock nets that a round routes again lose their non-default rule. The wire from ``wire22068`` to ``wire22067``, which no round changed, came 10 ps slower in the fourth round's route, and the eleven leaves behind ``late_leaves_drive`` (87, 88, 92 to 95, 97 to 101) came 11 ps later with it: their outputs stand 38 to 45 ps after the port registers' mean of 524.8 ps in this reading, and 46 of the 8,683 port registers 40 to 50 ps after it (54 over 35 ps; on the early side none over 30 ps). ``burst[1]`` of the fourth queue stands 28.6 um from its leaf (``clkbuf_leaf_92``) at +49.9 ps. The wire's 215 ps of slew at SS is the cause to mend: a repeater halfway along it took 72 ps off these leaves in run 20's trial, which is too much by itself; routing it on an upper layer with its rule, or the tree stage's own fixes (branch ``cts-balance``), would keep it from moving with each route.
+Every wire is routed again in each round along the kept guides, and the clock nets that a round routes again lose their non-default rule. The wire from ``wire22068`` to ``wire22067``, which no round changed, came 10 ps slower in the fourth round's route, and the eleven leaves behind ``late_leaves_drive`` (87, 88, 92 to 95, 97 to 101) came 11 ps later with it: their outputs stand 38 to 45 ps after the port registers' mean of 524.8 ps in this reading, and 46 of the 8,683 port registers 40 to 50 ps after it (54 over 35 ps; on the early side none over 30 ps). ``burst[1]`` of the fourth queue stands 28.6 um from its leaf (``clkbuf_leaf_92``) at +49.9 ps. That wire's net (``net22056``) has no non-default rule, and its kept guides run 132 um on M5 and 20 um on M4 (the same in ``vt_swap3``'s and ``vt_swap4``'s databases), so the route did not drop it to a lower layer: the 10 ps came from the detailed route within the same guides. The wire's 215 ps of slew at SS is the cause to mend: a repeater halfway along it took 72 ps off these leaves in run 20's trial, which is too much by itself; a wider rule for it, or the tree stage's own fixes (branch ``cts-balance``), would keep it from moving with each route.
 
 Sign-off and the project's checks
 ---------------------------------
