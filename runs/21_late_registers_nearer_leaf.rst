@@ -72,7 +72,9 @@ The same probe on ``vt_swap4`` with the fourth round's extraction, against ``vt_
      - 556.2 ps
      - 567.7 ps
 
-Every wire is routed again in each round along the kept guides, and the clock nets that a round routes again lose their non-default rule. The wire from ``wire22068`` to ``wire22067``, which no round changed, came 10 ps slower in the fourth round's route, and the eleven leaves behind ``late_leaves_drive`` (87, 88, 92 to 95, 97 to 101) came 11 ps later with it: their outputs stand 38 to 45 ps after the port registers' mean of 524.8 ps in this reading, and 46 of the 8,683 port registers 40 to 50 ps after it (54 over 35 ps; on the early side none over 30 ps). ``burst[1]`` of the fourth queue stands 28.6 um from its leaf (``clkbuf_leaf_92``) at +49.9 ps. That wire's net (``net22056``) has no non-default rule, and its kept guides run 132 um on M5 and 20 um on M4 (the same in ``vt_swap3``'s and ``vt_swap4``'s databases), so the route did not drop it to a lower layer: the 10 ps came from the detailed route within the same guides. The wire's 215 ps of slew at SS is the cause to mend: a repeater halfway along it took 72 ps off these leaves in run 20's trial, which is too much by itself; a wider rule for it, or the tree stage's own fixes (branch ``cts-balance``), would keep it from moving with each route.
+Every wire is routed again in each round along the kept guides, and the clock nets that a round routes again lose their non-default rule. The wire from ``wire22068`` to ``wire22067``, which no round changed, came 10 ps slower in the fourth round's route, and the eleven leaves behind ``late_leaves_drive`` (87, 88, 92 to 95, 97 to 101) came 11 ps later with it: their outputs stand 38 to 45 ps after the port registers' mean of 524.8 ps in this reading, and 46 of the 8,683 port registers 40 to 50 ps after it (54 over 35 ps; on the early side none over 30 ps). ``burst[1]`` of the fourth queue stands 28.6 um from its leaf (``clkbuf_leaf_92``) at +49.9 ps. That wire's net (``net22056``) has no non-default rule, and its kept guides run 132 um on M5 and 20 um on M4 (the same in ``vt_swap3``'s and ``vt_swap4``'s databases), so the route did not drop it to a lower layer: the 10 ps came from the detailed route within the same guides. The wire's 215 ps of slew at SS is the cause to mend: run 20's trial read a repeater halfway along it as taking 72 ps off these leaves, and the trial below reads it the other way; a wider rule for it, or the tree stage's own fixes (branch ``cts-balance``), would keep it from moving with each route.
+
+A trial on ``vt_swap4`` with placement estimates in place of the extraction (``estimate_parasitics -placement``, outside the repository) reads that wire at 37.2 ps with 113.3 ps of slew, against 70.8 ps and 214.9 ps extracted: the estimates take about half of its delay. A repeater on it, at half or 70% of the way from ``wire22068`` to ``wire22067``, made the eleven leaves later under the estimates, by 2.4 ps (BUFx12f, SLVT, halfway) to 33 ps (BUFx4, LVT); BUFx16f lost 4.7 ps halfway. Run 20's trial, whose repeater took 72 ps off, read the extraction, in which the repeater's two new nets had no extracted wire. Neither reading predicts the routed result, so a repeater is not a sure fix. Larger leaf buffers, read on the extraction (sizing keeps every wire), gain little: the eleven leaves as BUFx10 or BUFx12f (SLVT) come 1.1 to 1.8 ps earlier, as BUFx16f 1.9 ps later, and hold at FF falls from +5.2 to +1.5 ps with the largest. The tree stage's own fixes (branch ``cts-balance``), which rebuild the tree, are the other way.
 
 Sign-off and the project's checks
 ---------------------------------

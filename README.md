@@ -71,7 +71,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - The partition's whole sign-off run on run 18's layout (`signoff run signoff/txg_part.toml -j 6 --record`, recorded, 1,380 s) ends SIGNOFF PASS with 27 checks passed: slack at every corner and mode (setup +1.1 ps at SS, hold +19.4 / +11.0 / +2.3 ps at SS / TT / FF), electrical (no pin over the slew limit, the worst 319.1 ps at SS), clocks (clock slew 52.0 ps at TT, port-register skew 40.6 ps), routing, DRC, LVS (metal traced to the cells' pins: the kit has no LVS deck), equivalence, gate-level simulation, crossings, IR drop (0.47%), power, bench, coverage and mutants (27 of 30, 19 of 20 control). Its first run on that layout (run 18a) missed setup by 2.2 ps at SS on 11 tag table registers; the partition's last stage now also swaps cells on setup misses to SLVT, which keeps every wire, and took five buffers. Run 15's layout, on the LVT tree, had passed too (runs 15 and 16).
 - The partition's timing ECO runs in two rounds on its routed database (`make part-eco`, `make part-eco2`): the first, from the detailed route, splits clock nets by place; each round repairs slew by resizing drivers and setup by sizing on the extracted parasitics of the route before it, puts in hold cells at SS and FF at the pins that they drive, legalizes only the new and changed cells and routes every net again along the kept guides. A second round must not split clocks of its own: in run 14's trial its split moved one tag's read clock by 70 ps once routed. A last stage (`flow/part/slew_swap.tcl`) swaps the drivers of nets still over the slew limit to their SLVT flavour, which keeps every wire, and the final stage starts from it (`PART_FINAL_FROM=detail_route`, `eco` or `eco2` starts it from an earlier stage).
 - The clock report passes flat on run 21's sign-off netlists (`make clock-report`): insertion 576.2 ps at SS and skew 78.6 / 84.4 / 91.0 ps at SS / TT / FF. In run 19 eleven spine leaves behind a long resizer wire came 40 to 65 ps late (skew 103.6 and 112.7 ps at TT and FF, miss); the third ECO round put a driver of their own at their centre. The tree stage still balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the ECO rounds and `make top-branch-swap` mend that on extracted parasitics (records "Run 19" to "Run 21"). The tree stage's own fixes are on the branch `cts-balance`, not yet built, since they rebuild the top from its tree.
-- The top's whole sign-off run 21 (recorded in `runs/signoff.csv`, 2,255 s) ends SIGNOFF OPEN, not signed off, with 27 checks passed, slack, electrical and the clock slew among them: setup +0.48 ps at SS, hold +5.5 ps at FF, no pin over the slew limit, clock slew 37.4 ps at TT against 60; DRC, routing, LVS, IR drop (1.57% on VDD, 1.75% on VSS) and mutants (27 of 30, 18 of 20 control) pass. It stays open on clocks and on the bench stream rate. Port-register skew is 49.4 / 52.2 / 55.5 ps at SS / TT / FF against 47.1, with 1 / 13 / 52 of 8,690 port registers over, worst at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`. The fourth ECO round took run 20's one late register (`slot_slack[0][1]`, 52.6 ps at SS) to a leaf 3.6 um away, but after its route the eleven leaves behind the third round's driver came about 11 ps later, with the 133 um clock wire that feeds that driver (215 ps of slew at SS; record "Run 21"). That wire, already on M5 without a non-default rule, is the next fix: a repeater on it with a trim to the mean, a wider rule, or the tree stage's own fixes. Run 20's layout had missed on one register only (52.6 / 51.1 / 50.9 ps).
+- The top's whole sign-off run 21 (recorded in `runs/signoff.csv`, 2,255 s) ends SIGNOFF OPEN, not signed off, with 27 checks passed, slack, electrical and the clock slew among them: setup +0.48 ps at SS, hold +5.5 ps at FF, no pin over the slew limit, clock slew 37.4 ps at TT against 60; DRC, routing, LVS, IR drop (1.57% on VDD, 1.75% on VSS) and mutants (27 of 30, 18 of 20 control) pass. It stays open on clocks and on the bench stream rate. Port-register skew is 49.4 / 52.2 / 55.5 ps at SS / TT / FF against 47.1, with 1 / 13 / 52 of 8,690 port registers over, worst at `u_spine.u_dev_arbiter.gen_part[3].u_queue.burst[1]`. The fourth ECO round took run 20's one late register (`slot_slack[0][1]`, 52.6 ps at SS) to a leaf 3.6 um away, but after its route the eleven leaves behind the third round's driver came about 11 ps later, with the 133 um clock wire that feeds that driver (215 ps of slew at SS; record "Run 21"). That wire, already on M5 without a non-default rule, is the next fix; a repeater on it reads as a gain on extraction and as a loss on placement estimates (record "Run 21"), and larger leaf buffers gain under 2 ps, so a wider rule for it or the tree stage's own fixes are the candidates. Run 20's layout had missed on one register only (52.6 / 51.1 / 50.9 ps).
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
 - Flat timing (`make flat-timing`) passes on both levels' run-21 sign-off netlists and parasitics in every session: setup +0.48 ps at SS, hold +5.52 ps at FF (run 20: +0.30 and +5.93 ps; run 19: hold -16.38 ps at FF), nothing inside a partition misses. Its parasitics item, and the clock report, count the SPEF reader's warnings and fail on any (0 here): run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 20's parasitics (net `_00000_`, the descriptor queue's `head_valid` output; run 15's before).
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about eleven hours (the partition with its ECO rounds about three; the top about seven, with four ECO rounds whose routes take 100 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session. Runs 18 and 19 ran it from an empty build folder in pieces, and it goes on from the stages kept in the build folder; the clock report sessions of runs 19 to 21 ran side by side outside make's lock, with the commands that make gives them, and make then judged them. In runs 20 and 21 the top's earlier ECO rounds were not rerun after changes to `flow/top/eco.tcl` that leave what they do as it was: their sums were taken again and their outputs marked up to date. Run 21 found that a loop counter in that script had overwritten the round's name since the third round came in (run 17), so that every round ran the steps meant from the third round on; the script now runs them in every round, as they ran (record "Run 21").
