@@ -33,7 +33,7 @@ top_run = mkdir -p $(TOP_BUILD)/$(1) && $(TOP_ENV) $(3) $(call TOP_TIME,$(TOP_BU
 
 .PHONY: top-abstract top-synth top-floorplan top-scan-swap top-global-place top-scan-stitch top-place \
   top-cts top-global-route top-detail-route top-eco top-eco-route top-branch-swap top-eco2 top-eco2-route \
-  top-vt-swap top-eco3 top-eco3-route top-vt-swap3 top-eco4 top-eco4-route top-vt-swap4 top-final top-gds top
+  top-vt-swap top-eco3 top-eco3-route top-vt-swap3 top-eco4 top-eco4-route top-vt-swap4 top-eco5 top-eco5-route top-vt-swap5 top-final top-gds top
 
 top-abstract: $(TOP_PART_VIEWS)
 top-synth: $(TOP_BUILD)/synth/txg_top.v
@@ -57,6 +57,9 @@ top-vt-swap3: $(TOP_BUILD)/vt_swap3/txg_top.odb
 top-eco4: $(TOP_BUILD)/eco4/txg_top.odb
 top-eco4-route: $(TOP_BUILD)/eco4_route/txg_top.odb
 top-vt-swap4: $(TOP_BUILD)/vt_swap4/txg_top.odb
+top-eco5: $(TOP_BUILD)/eco5/txg_top.odb
+top-eco5-route: $(TOP_BUILD)/eco5_route/txg_top.odb
+top-vt-swap5: $(TOP_BUILD)/vt_swap5/txg_top.odb
 top-final: $(TOP_BUILD)/final/txg_top.odb $(TOP_BUILD)/final/txg_top.png
 top-gds: $(TOP_BUILD)/final/txg_top.gds
 top: top-final top-gds
@@ -140,8 +143,9 @@ $(eval $(call top_openroad_stage,detail_route,$(TOP_BUILD)/global_route/txg_top.
 # only the changed cells' nets routed again globally (ROUND), then the
 # detailed route of every net along the kept guides (ROUND_route). The first
 # round (eco) starts from the detailed route, the second (eco2) from the
-# first round's route, the third (eco3) from the flavour swaps below, and
-# the fourth (eco4) from the same swaps on the third round's route.
+# first round's route, the third (eco3) from the flavour swaps below, the
+# fourth (eco4) from the same swaps on the third round's route, and the fifth
+# (eco5) from them on the fourth's.
 $(eval $(call top_sum,extract,flow/top/extract.tcl $(TOP_COMMON)))
 $(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
 	$(call top_run,extract,extract,EXTRACT_FROM=$*)
@@ -184,12 +188,18 @@ $(eval $(call top_eco_round,eco4,vt_swap3))
 $(TOP_BUILD)/vt_swap4/txg_top.odb: $(TOP_BUILD)/eco4_route/txg_top.odb $(TOP_BUILD)/extract/eco4_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap4,vt_swap,SWAP_FROM=eco4_route SWAP_NAME=vt_swap4)
-# The final stage starts from the flavour swaps on the fourth ECO round's
-# route (run 21); TOP_FINAL_FROM set to detail_route, eco_route, eco2_route,
-# vt_swap, eco3_route, vt_swap3 or eco4_route starts it from that stage's
-# database. The choice is kept in a file of its own, so that a change of it
-# reruns the stage.
-TOP_FINAL_FROM ?= vt_swap4
+# A fifth round on those swaps (eco5: long clock wires take the tree's rule
+# of double spacing), and the swaps again on its route (vt_swap5)
+$(eval $(call top_eco_round,eco5,vt_swap4))
+$(TOP_BUILD)/vt_swap5/txg_top.odb: $(TOP_BUILD)/eco5_route/txg_top.odb $(TOP_BUILD)/extract/eco5_route.spef \
+    $(TOP_SUMS)/vt_swap.sum
+	$(call top_run,vt_swap5,vt_swap,SWAP_FROM=eco5_route SWAP_NAME=vt_swap5)
+# The final stage starts from the flavour swaps on the fifth ECO round's
+# route (run 22); TOP_FINAL_FROM set to detail_route, eco_route, eco2_route,
+# vt_swap, eco3_route, vt_swap3, eco4_route, vt_swap4 or eco5_route starts
+# it from that stage's database. The choice is kept in a file of its own, so
+# that a change of it reruns the stage.
+TOP_FINAL_FROM ?= vt_swap5
 $(eval $(call choice_file,$(TOP_SUMS)/final_from.txt,$(TOP_FINAL_FROM)))
 $(TOP_SUMS)/final.sum: $(TOP_SUMS)/final_from.txt
 $(eval $(call top_openroad_stage,final,$(TOP_BUILD)/$(TOP_FINAL_FROM)/txg_top.odb,flow/top/corners.tcl \

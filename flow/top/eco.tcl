@@ -3,7 +3,7 @@
 # slew, setup and hold repaired on extracted parasitics. Only the new and
 # changed cells move, and only their nets get a new global route;
 # flow/top/eco_route.tcl then routes every net in detail along the guides.
-# A round (ECO_NAME, set by make: eco to eco4) starts from the detailed
+# A round (ECO_NAME, set by make: eco to eco5) starts from the detailed
 # route, the round before's route or the flavour swaps on it (ECO_FROM), and
 # its extracted parasitics.
 source $::env(FLOW_DIR)/top/corners.tcl
@@ -45,10 +45,183 @@ if {$round in {eco eco2}} {
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/extract/$from.spef
 }
+set block [ord::get_db_block]
+
+# Long clock wires without the tree's rule (from the fifth round on)
+# Run 21's route laid the 133 um M5 wire from wire22068 to wire22067, ahead
+# of the eleven late leaves, between long data wires to the second
+# partition's pins: of its 32.6 fF, 25.5 fF coupled to them (9.0 fF to
+# net17946, 8.0 fF to net18012, 5.4 fF to net20525 in run 21's extraction),
+# and it read 70.8 ps with 215 ps of slew at SS, 10 ps more than after the
+# third round's route on the same guides. The tree stage gave its own nets a
+# rule of double spacing (CTS_NDR_*); this net, made by the resizer after the
+# tree, never had one. In the same extraction the tree's ruled clock nets
+# over 60 um couple 0.28 to 0.49 fF for each fF of ground capacitance, the
+# unruled ones over 100 um 1.0 to 3.6 (net22056).
+# From the fifth round on, a clock net without a rule whose pins span more
+# than 100 um and whose latest load sees more than 150 ps of slew at SS
+# takes the tree's rule once its global route stands, so that the detailed
+# route keeps the next track on each side free. Ahead of the repairs, this
+# session reads it with its coupling cut to half its ground capacitance (at
+# most), in a copy of the extraction: the late leaves then come earlier, and
+# the repairs below (setup, hold, the port registers' clocks) see them so.
+# Slews are read before the constraints, which take their port budgets from
+# the clock arrivals, so that the budgets follow the copy.
+proc long_unruled_clock_nets {block report_file} {
+  set report [open $report_file w]
+  set picked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= 100.0} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "ECO: the timer has no pin $name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+    set picks [expr {$worst > 150.0}]
+    puts $report [format "%s: pins over %.1f um, %.1f ps of slew at SS at %s, %s" [$net getName] $span $worst $worst_pin \
+      [expr {$picks ? "takes the tree's rule" : "kept as it is"}]]
+    if {$picks} {
+      lappend picked [$net getName]
+    }
+  }
+  close $report
+  return $picked
+}
+# A copy of the extraction in which each named net's coupling capacitance,
+# grounded by the timer, is cut to half its ground capacitance at most.
+proc write_ruled_spef {spef_file nets out_file report_file} {
+  set wanted [dict create]
+  foreach name $nets {
+    dict set wanted $name 1
+  }
+  set indices [dict create]
+  set in [open $spef_file]
+  set out [open $out_file w]
+  set report [open $report_file a]
+  set header 1
+  set section ""
+  set copied 0
+  while {[gets $in line] >= 0} {
+    if {$header} {
+      if {![string match {[*]D_NET *} $line]} {
+        if {[regexp {^[*]([0-9]+) (\S+)$} $line -> index name] && [dict exists $wanted $name]} {
+          dict set indices "*$index" $name
+        }
+        puts $out $line
+        continue
+      }
+      set header 0
+    }
+    # A picked net's lines are kept with their kind (a ground or a coupling
+    # capacitance, or other) until its end, when its totals are known.
+    if {$section eq "" && [string match {[*]D_NET *} $line] && [dict exists $indices [lindex $line 1]]} {
+      set section [list [list other $line]]
+      set in_caps 0
+      set ground 0.0
+      set coupling 0.0
+      continue
+    }
+    if {$section eq ""} {
+      puts $out $line
+      continue
+    }
+    set kind other
+    if {[string match {[*]CAP*} $line]} {
+      set in_caps 1
+    } elseif {[string match {[*]*} $line]} {
+      set in_caps 0
+    } elseif {$in_caps && [llength $line] == 3} {
+      set kind ground
+      set ground [expr {$ground + [lindex $line 2]}]
+    } elseif {$in_caps && [llength $line] == 4} {
+      set kind coupling
+      set coupling [expr {$coupling + [lindex $line 3]}]
+    }
+    lappend section [list $kind $line]
+    if {![string match {[*]END*} $line]} {
+      continue
+    }
+    set factor [expr {$coupling > 0.0 ? min(1.0, 0.5 * $ground / $coupling) : 1.0}]
+    foreach entry $section {
+      lassign $entry kind text
+      if {$kind eq "coupling"} {
+        set text [format "%s %s %s %g" {*}[lrange $text 0 2] [expr {[lindex $text 3] * $factor}]]
+      }
+      puts $out $text
+    }
+    set name [dict get $indices [lindex [lindex [lindex $section 0] 1] 1]]
+    puts $report [format "%s read with %.2f of its coupling: %.2f fF ground, %.2f fF coupling" $name $factor \
+      [expr {$ground * 1e3}] [expr {$coupling * 1e3}]]
+    set section ""
+    incr copied
+  }
+  close $in
+  close $out
+  close $report
+  if {$copied != [llength $nets]} {
+    error "ECO: [llength $nets] nets to read with less coupling, $copied found in $spef_file"
+  }
+}
+proc apply_clock_rule {block nets} {
+  set rule ""
+  foreach candidate [$block getNonDefaultRules] {
+    if {[string match CTS_NDR_* [$candidate getName]]} {
+      set rule $candidate
+      break
+    }
+  }
+  if {$rule eq ""} {
+    error "ECO: no rule of the tree stage (CTS_NDR_*) in the database"
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: clock net $name, picked for the tree's rule, is gone"
+    }
+    $net setNonDefaultRule $rule
+  }
+  puts "ECO: [llength $nets] long clock nets take [$rule getName] (double spacing)"
+}
+set ruled_nets {}
+if {$round ni {eco eco2 eco3 eco4}} {
+  set ruled_nets [long_unruled_clock_nets $block $output_dir/long_clock_nets.txt]
+  if {[llength $ruled_nets] > 0} {
+    write_ruled_spef $build_dir/extract/$from.spef $ruled_nets $output_dir/ruled_model.spef \
+      $output_dir/long_clock_nets.txt
+    foreach corner {slow fast} {
+      read_spef -corner $corner $output_dir/ruled_model.spef
+    }
+  }
+}
 if {$round ni {eco eco2}} {
   read_constraints
 }
-set block [ord::get_db_block]
 
 # Nets named as an instance
 # The tree stage named the partitions' branch nets and the split clock
@@ -1011,5 +1184,12 @@ puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
 check_placement -verbose
 global_connect
 route_changed_nets $block $before_eco $output_dir/congestion.rpt
+
+# The long clock nets picked ahead of the repairs (from the fifth round on)
+# take the tree's rule once their global route stands, which a net routed
+# again otherwise loses here.
+if {[llength $ruled_nets] > 0} {
+  apply_clock_rule $block $ruled_nets
+}
 write_guides $output_dir/txg_top.guide
 write_db $output_dir/txg_top.odb
