@@ -56,15 +56,16 @@ set block [ord::get_db_block]
 # third round's route on the same guides. The tree stage gave its own nets a
 # rule of double spacing (CTS_NDR_*); this net, made by the resizer after the
 # tree, never had one. In the same extraction the tree's ruled clock nets
-# over 60 um couple 0.28 to 0.49 fF for each fF of ground capacitance, the
+# over 60 um couple 0.02 to 0.49 fF for each fF of ground capacitance, the
 # unruled ones over 100 um 1.0 to 3.6 (net22056).
 # From the fifth round on, a clock net without a rule whose pins span more
 # than 100 um and whose latest load sees more than 150 ps of slew at SS
 # takes the tree's rule once its global route stands, so that the detailed
 # route keeps the next track on each side free. Ahead of the repairs, this
 # session reads it with its coupling cut to half its ground capacitance (at
-# most), in a copy of the extraction: the late leaves then come earlier, and
-# the repairs below (setup, hold, the port registers' clocks) see them so.
+# most, the largest share that those ruled nets show), in a copy of the
+# extraction: the late leaves then come earlier, and the repairs below
+# (setup, hold, the port registers' clocks) see them so.
 # Slews are read before the constraints, which take their port budgets from
 # the clock arrivals, so that the budgets follow the copy.
 proc long_unruled_clock_nets {block report_file} {
