@@ -348,5 +348,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers; DRC 0
      - 8,475
      - "the top's late port registers on a nearer leaf"
+   * - 22
+     - ``txg_top`` on run 18's partition: run 21's flavour swaps, fifth ECO round (the long clock wire ahead of the late leaves under the tree's rule of double spacing, repaired on a copy of the extraction with that wire's coupling cut), flavour swaps
+     - final stage, GDS; whole sign-off run (open on the bench rate only; clocks pass); flat timing, clock report and top scan shift (pass)
+     - +3.56 (sign-off, SS); +1.15 flat, inside the partitions
+     - 0
+     - +9.1 at FF (sign-off); +5.91 flat
+     - 0
+     - 0 router markers; DRC 0
+     - 8,475
+     - "the long clock wire ahead of the late leaves under the tree's rule"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 21, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).

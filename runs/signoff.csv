@@ -17,16 +17,16 @@ txg_part,wire_length_um,501643
 txg_top,bench_beats_per_cycle,0.855
 txg_top,bench_cycles,5313
 txg_top,bench_whole_burst_beats_per_cycle,0.746
-txg_top,cell_area_um2,8474.54
+txg_top,cell_area_um2,8475.25
 txg_top,core_area_um2,172832
 txg_top,die_area_um2,181231
 txg_top,excepted_endpoints,2342
 txg_top,exceptions,16
-txg_top,hold_slack_ns,0.005522
+txg_top,hold_slack_ns,0.00912
 txg_top,max_delays_ns,10.9412
 txg_top,period_ns,0.94118
-txg_top,power_mw,312.862
-txg_top,setup_slack_ns,0.000484
+txg_top,power_mw,312.842
+txg_top,setup_slack_ns,0.003563
 txg_top,synth_cells,28847
 txg_top,timed_endpoints,54456
-txg_top,wire_length_um,943189
+txg_top,wire_length_um,943193
