@@ -359,24 +359,24 @@ One ``core_clk`` tree runs from the pin at the north edge, above the spine, down
      - Measured (ps)
    * - ``core_clk`` pin to each partition's clock pin
      - 300
-     - 224.7 (south) and 229.5 (north) at the branch roots, flat, extracted (run 21)
+     - 225.2 (south) and 229.9 (north) at the branch roots, flat, extracted (run 22)
    * - Partition clock pin to its flops and SRAM clock pins
      - 250
-     - 269.7 to 271.0 mean, flat, extracted (run 21)
+     - 269.3 to 271.5 mean, flat, extracted (run 22)
    * - Insertion at the partitions' flops
      - 550
-     - 501.3 to 576.2, flat, extracted (run 21)
+     - 501.8 to 577.1, flat, extracted (run 22)
    * - Insertion at the spine's flops, balanced to the partitions'
      - 550
-     - 497.5 to 574.7, median 526.4, flat, extracted (run 21)
+     - 491.6 to 552.9, median 526.6, flat, extracted (run 22)
    * - Insertion limit
      - 600
      -
    * - Skew across both levels (limit 100)
      - under 60
-     - 78.6 at SS, 84.4 at TT, 91.0 at FF (run 21)
+     - 85.4 at SS, 73.4 at TT, 75.3 at FF (run 22)
 
-All figures are at SS unless named. Insertion meets the limit, 24 ps under it, and skew meets it at every corner, though above its share: the partition's tree takes about 20 ps more than its share, and a few spine registers far from their leaf buffers come about 50 ps after the spine's median. In run 19 eleven spine leaves behind one long resizer wire came 40 to 65 ps after the port registers' mean, and skew missed at TT and FF; the top's third ECO round drives them from a buffer at their centre (record "Run 20: the top's late leaves behind a driver of their own"). Its fourth round hangs port registers still more than 40 ps late on a nearer leaf below the same clock gate; after its route those eleven leaves came about 11 ps later again, with the 133 um clock wire that feeds their driver, and the latest port register stands 49 to 56 ps after the mean, over the 47 ps that the port budgets allow (record "Run 21: the top's late port registers on a nearer leaf"). The partitions' branch is balanced to the spine's mean twice: by the tree stage on placement estimates, which read its long upper-layer wires about 45 ps slower than extraction, and again on the extracted parasitics of the routed top (record "Run 19: the top's clock branch balanced on whole parasitics").
+All figures are at SS unless named. Insertion meets the limit, 23 ps under it, and skew meets it at every corner, though above its share: the partition's tree takes about 20 ps more than its share, and the partitions' latest registers come about 50 ps after the spine's median. In run 19 eleven spine leaves behind one long resizer wire came 40 to 65 ps after the port registers' mean, and skew missed at TT and FF; the top's third ECO round drives them from a buffer at their centre (record "Run 20: the top's late leaves behind a driver of their own"). Its fourth round hangs port registers still more than 40 ps late on a nearer leaf below the same clock gate; after its route those eleven leaves came about 11 ps later again, with the 133 um clock wire that feeds their driver, and the latest port register stood 49 to 56 ps after the mean, over the 47 ps that the port budgets allow (record "Run 21: the top's late port registers on a nearer leaf"). That wire had no non-default rule and coupled 78% of its capacitance to data wires beside it; the fifth round gives it the tree's rule of double spacing, and every port register now lies within 30 ps of the mean at every corner (record "Run 22: the long clock wire ahead of the late leaves under the tree's rule"). The partitions' branch is balanced to the spine's mean twice: by the tree stage on placement estimates, which read its long upper-layer wires about 45 ps slower than extraction, and again on the extracted parasitics of the routed top (record "Run 19: the top's clock branch balanced on whole parasitics").
 
 Each partition's SDC states the top's 300 ps as the source latency of ``core_clk``, and the flat extracted latency from the top's pin to each partition's clock pin must lie within 25 ps of it (275 to 325 ps). Each partition port is registered within a few microns of its pin, so the paths between the levels are short flop-to-flop paths that are timed with both trees in view.
 
