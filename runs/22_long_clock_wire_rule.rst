@@ -204,6 +204,8 @@ Setup +3.56 ps at SS (``u_spine.u_core_handshake.access_address[5]``), +96.3 ps 
      - pass: insertion 577.1 / 455.2 / 392.3 ps at SS / TT / FF, skew 85.42 / 73.44 / 75.29 ps in both modes (run 21: 78.63 / 84.44 / 91.02), from a partition's staging register (or an SRAM clock pin at FF) to ``u_spine.opening[1]`` at SS and a register file counter at TT and FF; port clock latency within -9.72 to +5.31 ps of the budget; hold buffers 3.58% of the cell area; SLVT 11.25% of 262,587 cells
    * - ``make scan-shift-top``
      - pass: 44 chains holding all 48,264 scan flops, 1,478 shift cycles in 569 s beside the flat sessions
+   * - ``make flat-timing-bad-parasitics`` (after the sign-off run)
+     - fails as it must: the top's SS parasitics without net ``_00000_`` (driver ``u_spine.u_desc_router.gen_part[1].u_queue.head_valid``) give ``check func/SS parasitics FAIL 1 unannotated and 0 partially annotated drivers with loads``, naming that net
 
 The clock report's twelve sessions ran side by side, at most two at a time, outside make's lock, with the commands that ``mk/flat.mk`` gives them (two threads each where make gives four), and ``make clock-report`` then judged them; flat timing ran from make with two threads a session. Skew at SS grew by 6.8 ps: the earliest register is now ``u_spine.opening[1]`` at 491.6 ps in that report, and the latest a partition register at 577.1 ps; at TT and FF it fell by 11 and 16 ps with the eleven leaves.
 
@@ -215,6 +217,6 @@ After the round ran, ``flow/top/eco.tcl`` changed without changing what any roun
 Not done in this run
 --------------------
 
-- The model of the rule (coupling at half the ground capacitance) was more optimistic than the route: the wire kept 52% of its capacitance coupled, and the leaves came 27 ps later than modelled. The round's repairs (14 hold buffers out, 9 cells resized, 22 hold cells in) were made for the earlier leaves; sign-off's setup and hold still pass with them. Why the rule left half the coupling (neighbours two tracks off, or on the layers above and below) was not read from the route.
+- The model of the rule (coupling at half the ground capacitance) was more optimistic than the route: the wire kept 52% of its capacitance coupled, and the leaves came 27 ps later than modelled. The round's repairs (14 hold buffers out, 9 cells resized, 22 hold cells in) were made for the earlier leaves; sign-off's setup and hold still pass with them. The final stage's DEF shows why: the rule kept the adjacent M5 tracks free, and long data wires took the tracks two off on both sides along the wire (``net17922`` 96 nm to the west over 85 um, ``net19102`` 96 nm to the east over 77 um, ``net21249`` 96 nm to the east over 46 um further south), each still coupling 2.2 to 3.9 fF in the extraction (against 9.0 and 8.0 fF on the adjacent tracks in run 21). The tree's own ruled nets, which gave the model its share, did not run beside such long parallel wires. A model for the next such wire would scale each neighbour's coupling by about 0.4 for the doubled spacing rather than cap it by the ground capacitance.
 - The nine other clock nets over 100 um without a rule (slews 42 to 145 ps at SS) were left as they were, and so was the tree stage's own balance (branch ``cts-balance``), which rebuilds the top from its tree.
-- ``make scan-shift-part`` was not rerun: the partition's netlist is run 18's, as in runs 19 to 21. ``make flat-timing-bad-parasitics`` was not run again.
+- ``make scan-shift-part`` was not rerun: the partition's netlist is run 18's, as in runs 19 to 21.

@@ -73,7 +73,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - The clock report passes flat on run 22's sign-off netlists (`make clock-report`): insertion 577.1 ps at SS and skew 85.4 / 73.4 / 75.3 ps at SS / TT / FF. In run 19 eleven spine leaves behind a long resizer wire came 40 to 65 ps late (skew 103.6 and 112.7 ps at TT and FF, miss); the third ECO round put a driver of their own at their centre, and the fifth put the 133 um clock wire ahead of that driver under the tree's rule of double spacing. The tree stage still balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the ECO rounds and `make top-branch-swap` mend that on extracted parasitics (records "Run 19" to "Run 22"). The tree stage's own fixes are on the branch `cts-balance`, not yet built, since they rebuild the top from its tree.
 - The top's whole sign-off run 22 (recorded in `runs/signoff.csv`, 1,734 s) ends SIGNOFF OPEN, not signed off, with 28 checks passed and only the bench stream rate open (goals; see the first item). Clocks pass for the first time at the top: port-register skew 23.6 / 27.5 / 29.7 ps at SS / TT / FF against 47.1, no port register over, clock slew 35.9 ps at TT against 60. Slack passes (setup +3.56 ps at SS, hold +9.1 ps at FF), and electrical (no pin over the slew limit), DRC, routing, LVS, IR drop (1.57% on VDD, 1.75% on VSS) and mutants (27 of 30, 18 of 20 control) pass. Run 21 had missed the port skew (49.4 / 52.2 / 55.5 ps) on the registers of eleven leaves behind a 133 um M5 clock wire that had no non-default rule and coupled 78% of its capacitance to data wires beside it (215 ps of slew at SS). The fifth ECO round gives such a wire the tree stage's rule of double spacing and repairs setup and hold on a copy of the extraction with that wire's coupling cut; routed, the wire kept 52% of its capacitance coupled, against the model's 33%, and the latest register came 29.7 ps after the mean at SS (record "Run 22: the long clock wire ahead of the late leaves under the tree's rule"). Sign-off's routing item holds ruled nets to the LEF's spacing, not to their rule's, as it notes.
 - A cell on a stream port's wire joins the port's column before every legalization at the top (`join_port_chains`): in runs 12 and 13 a hold buffer on `tx0_tkeep[3]` had gone 132 um away, to the far side of a partition, and that output missed setup by 43 ps.
-- Flat timing (`make flat-timing`) passes on both levels' run-22 sign-off netlists and parasitics in every session: setup +1.15 ps at SS (inside the partitions, a staging register to an SRAM's write data), hold +5.91 ps at FF (run 21: +0.48 and +5.52 ps; run 19: hold -16.38 ps at FF), nothing misses. Its parasitics item, and the clock report, count the SPEF reader's warnings and fail on any (0 here): run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 20's parasitics (net `_00000_`, the descriptor queue's `head_valid` output; run 15's before).
+- Flat timing (`make flat-timing`) passes on both levels' run-22 sign-off netlists and parasitics in every session: setup +1.15 ps at SS (inside the partitions, a staging register to an SRAM's write data), hold +5.91 ps at FF (run 21: +0.48 and +5.52 ps; run 19: hold -16.38 ps at FF), nothing misses. Its parasitics item, and the clock report, count the SPEF reader's warnings and fail on any (0 here): run 18's extraction named clock nets after their drivers, and the reader gave 4,390 warnings on their nodes (the item then failed on that extraction, as it must). `make flat-timing-bad-parasitics` drops one loaded net from the top's SPEF and must fail on exactly that net, which it did on run 22's parasitics (net `_00000_`, a descriptor queue's `head_valid` output; runs 15 and 20 before).
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session. Runs 18 and 19 ran it from an empty build folder in pieces, and it goes on from the stages kept in the build folder; the clock report sessions of runs 19 to 22 ran side by side outside make's lock, with the commands that make gives them, and make then judged them. In runs 20 to 22 the top's earlier ECO rounds were not rerun after changes to `flow/top/eco.tcl` that leave what they do as it was: their sums were taken again and their outputs marked up to date. Run 21 found that a loop counter in that script had overwritten the round's name since the third round came in (run 17), so that every round ran the steps meant from the third round on; the script now runs them in every round, as they ran (record "Run 21").
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,207 and 29,139), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
