@@ -593,7 +593,49 @@ module txg_tb;
     finish_run();
   endtask
 
-  // fab_reset: fabric reset alone, mid-traffic and in each cycle of an AHB write
+  // A fabric reset of the minimum length, with a QUEUE_ENABLE[0] transfer whose address phase is sampled at the
+  // given fab edge after the release. The master queues it two edges ahead, since it drives the address phase at
+  // the edge after it takes a request.
+  task automatic release_transfer(bit write, int sample_edge);
+    int tag;
+    ahb_result_t r;
+    bit [31:0] value;
+    bit [31:0] expected;
+    string name;
+    name = $sformatf("%s of QUEUE_ENABLE[0] sampled at fab edge %0d after the release",
+                     write ? string'("write") : string'("read"), sample_edge);
+    bench::reg_expect(ID_ADDRESS, ID_VALUE);
+
+    // Edges -7 to 0 with fab_rst_n low
+    @(posedge fab_clk);
+    #0.3;
+    assert_resets(0, 1);
+    for (int e = -7; e <= 0 || e < sample_edge - 1; e++) begin
+      @(posedge fab_clk);
+      #0.05;
+      if (e == sample_edge - 2) tag = bench::ahb_issue(write, bench::port_register(0, QUEUE_ENABLE), 32'h0000_ffff);
+      if (e == 0) begin
+        #(0.05 + 0.3 * $urandom_range(1000) / 1000.0);
+        fab_rst_n = 1'b1;
+      end
+    end
+    bench::ahb_wait(tag, r);
+    if (r.release_edge != sample_edge || r.fab_reset) bench::fail($sformatf("bench: %s sampled at fab edge %0d", name, r.release_edge));
+
+    // Nothing done up to the third edge, carried out from the fourth
+    wait_fab(8);
+    expected = (write && sample_edge > 3) ? 32'h0000_ffff : 32'hffff_ffff;
+    bench::reg_read(bench::port_register(0, QUEUE_ENABLE), value);
+    $display("%s: %s after %0d wait cycles, QUEUE_ENABLE[0] then 0x%08h", name,
+             r.error ? string'("ERROR") : string'("OKAY"), r.waits, value);
+    if (value != expected) bench::fail($sformatf("%s left QUEUE_ENABLE[0] at 0x%08h, expected 0x%08h", name, value, expected));
+    if (sample_edge > 3 && r.error) bench::fail({name, ": ERROR response"});
+    if (sample_edge > 3 && !write && !r.error && r.data != 32'hffff_ffff) bench::fail($sformatf("%s returned 0x%08h", name, r.data));
+    if (value != 32'hffff_ffff) bench::reg_write(bench::port_register(0, QUEUE_ENABLE), 32'hffff_ffff);
+  endtask
+
+  // fab_reset: transfers in the first edges after a fabric reset, and a fabric reset mid-traffic in each cycle of an
+  // AHB write
   task automatic run_fab_reset();
     int tag;
     int late_tag;
@@ -605,6 +647,13 @@ module txg_tb;
     bit [31:0] value;
     longint unsigned beats[PORTS];
     initial_reset(40);
+
+    // Transfers from the first fab edge after the release
+    for (int sample_edge = 1; sample_edge <= 4; sample_edge++) begin
+      release_transfer(1, sample_edge);
+      release_transfer(0, sample_edge);
+    end
+
     traffic_queues[3] = 32'h0000_ffff;
     traffic_style = 0;
     traffic_on = 1;
@@ -626,7 +675,7 @@ module txg_tb;
       bench::ahb_wait(tag, r);
       bench::ahb_wait(late_tag, r);
       bench::ahb_wait(first_tag, r);
-      if (!r.error && r.waits > 0 && r.data != old_value && r.data != new_value) begin
+      if (!r.error && r.data != old_value && r.data != new_value) begin
         bench::fail($sformatf("QUEUE_ENABLE[3] read in the first cycle after a fabric reset: 0x%08h", r.data));
       end
       wait_fab(4);
@@ -698,7 +747,7 @@ module txg_tb;
         first_tag = bench::ahb_issue(0, ID_ADDRESS, 0);
         bench::ahb_wait(tag, r);
         bench::ahb_wait(first_tag, r);
-        if (!r.error && r.waits > 0 && r.data != ID_VALUE) begin
+        if (!r.error && r.data != ID_VALUE) begin
           bench::fail($sformatf("ID read in the first cycle after both resets: 0x%08h", r.data));
         end
         wait_desc_ready();

@@ -57,7 +57,13 @@ module txg_tb_ahb (
           bench::fail($sformatf("AHB %s 0x%03h taken during core reset ended OKAY",
                                 data_request.write ? string'("write") : string'("read"), data_request.address));
         end
-        if (result.waits == 0 && !result.fab_reset && checks_armed) begin
+        // The slave leaves a fabric reset at the third edge after fab_rst_n rises, and a transfer sampled up to
+        // that edge must end with ERROR
+        if (result.release_edge inside {[1:3]} && !result.fab_reset && checks_armed && !hresp) begin
+          bench::fail($sformatf("AHB %s 0x%03h sampled at fab edge %0d after the fabric reset release ended OKAY after %0d wait cycles, expected the two-cycle ERROR",
+                                data_request.write ? string'("write") : string'("read"), data_request.address,
+                                result.release_edge, result.waits));
+        end else if (result.waits == 0 && !result.fab_reset && checks_armed) begin
           bench::fail($sformatf("AHB transfer to 0x%03h not taken", data_request.address));
         end
         ahb_results[data_request.tag] = result;
@@ -77,11 +83,13 @@ module txg_tb_ahb (
           data_request = address_request;
           data_busy = 1;
           error_first = 0;
-          result = '{error: 0, data: 0, waits: 0, core_reset: !core_rst_n, fab_reset: edges_since_fab_reset < 8};
+          result = '{error: 0, data: 0, waits: 0, core_reset: !core_rst_n, fab_reset: !fab_rst_n,
+                     release_edge: edges_since_fab_reset};
           start_fab_reset_count = fab_reset_count;
           hwdata <= address_request.write ? address_request.data : 32'h0;
         end else begin
-          ahb_results[address_request.tag] = '{error: 0, data: 0, waits: 0, core_reset: 0, fab_reset: 0};
+          ahb_results[address_request.tag] = '{error: 0, data: 0, waits: 0, core_reset: 0, fab_reset: 0,
+                                               release_edge: edges_since_fab_reset};
         end
         address_busy = 0;
       end

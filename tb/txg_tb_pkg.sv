@@ -152,6 +152,7 @@ package txg_tb_pkg;
     int waits;
     bit core_reset;
     bit fab_reset;
+    int release_edge;
   } ahb_result_t;
 
   ahb_request_t ahb_requests[$];
