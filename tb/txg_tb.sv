@@ -940,6 +940,41 @@ module txg_tb;
     end
   endtask
 
+  // PACKETS counts a packet when its tlast beat is taken, not when it is offered
+  task automatic packet_count_on_tlast();
+    bit [31:0] value;
+    int count;
+    ready_held_low[2] = 1;
+    bench::send(2, 3, 0, bench::allocate(0, 32), 32, 1);
+    count = 0;
+    while ((pending[2].size() != 0 || !bench::all_returned(2)) && count < 2000) begin
+      wait_core(1);
+      count++;
+    end
+    if (count >= 2000) bench::fail("bench: the read of the 32-byte packet on port 2 never returned");
+    wait_core(200);
+    if (!(tx_tvalid[2] && tx_tlast[2])) begin
+      bench::fail($sformatf("tx2: tvalid %0b tlast %0b 200 cycles after the data of a one-beat packet returned",
+                            tx_tvalid[2], tx_tlast[2]));
+    end
+    bench::reg_read(bench::port_register(2, PACKETS), value);
+    $display("PACKETS[2] with the tlast beat waiting for tready: %0d", value);
+    if (value != 0) bench::fail($sformatf("PACKETS[2] reads %0d while its tlast beat waits for tready, expected 0", value));
+    if (beats_taken[2] != 0) bench::fail("tx2 took a beat with tready low");
+
+    ready_held_low[2] = 0;
+    count = 0;
+    while (model_packets[2] == 0 && count < 200) begin
+      wait_core(1);
+      count++;
+    end
+    if (model_packets[2] != 1) bench::fail("tx2: the tlast beat was not taken after tready rose");
+    wait_core(300);
+    bench::reg_read(bench::port_register(2, PACKETS), value);
+    $display("PACKETS[2] after the tlast beat was taken: %0d", value);
+    if (value != 1) bench::fail($sformatf("PACKETS[2] reads %0d after its tlast beat was taken, expected 1", value));
+  endtask
+
   // registers: decoding, pools, queue enables, flags and the descriptor overflow
   task automatic run_registers();
     bit [11:0] unnamed[6] = '{12'h00c, 12'h0fc, 12'h11c, 12'h13c, 12'h180, 12'hffc};
@@ -949,6 +984,7 @@ module txg_tb;
     int count;
     initial_reset(40);
     bench::check_registers();
+    packet_count_on_tlast();
 
     // Decoding
     bench::reg_expect(12'h001, ID_VALUE);
@@ -1330,7 +1366,7 @@ module txg_tb;
         run_errors();
       end
       "registers": begin
-        cycle_limit = 30000;
+        cycle_limit = 32000;
         run_registers();
       end
       "alignment": begin
