@@ -421,8 +421,9 @@ module txg_tb;
   endfunction
 
   // workload and whole_burst: 512 B packets on all queues and ports, half from each memory
-  task automatic run_throughput(int mode, string figure, int warmup, int window);
+  task automatic run_throughput(int mode, string figure, int warmup, int window, real required = 0.0);
     longint unsigned beats[PORTS];
+    longint unsigned refused[2];
     real rate;
     real lowest;
     memory_mode = mode;
@@ -434,6 +435,7 @@ module txg_tb;
     // still arrive, so that neither the fill nor the drain is counted.
     wait_core(warmup);
     window_start(beats);
+    refused = '{host_memory.refused_cycles, device_memory.refused_cycles};
     for (int part = 0; part < window / 500; part++) begin
       longint unsigned start_beats[PORTS];
       for (int p = 0; p < PORTS; p++) start_beats[p] = beats_taken[p];
@@ -449,7 +451,14 @@ module txg_tb;
       $display("tx%0d beats_per_cycle %0.3f over cycles %0d to %0d", p, rate, cycle - window, cycle);
       if (rate < lowest) lowest = rate;
     end
+    $display("host: rready low with rvalid high in %0.3f of the window's cycles; device: %0.3f",
+             real'(host_memory.refused_cycles - refused[0]) / window, real'(device_memory.refused_cycles - refused[1]) / window);
     $display("FIGURE %s %0.3f", figure, lowest);
+
+    // Judged on the printed figure
+    if ($floor(lowest * 1000.0 + 0.5) < $floor(required * 1000.0 + 0.5)) begin
+      bench::fail($sformatf("%s %0.3f is below the required %0.3f", figure, lowest, required));
+    end
     finish_run();
   endtask
 
@@ -1338,8 +1347,8 @@ module txg_tb;
         run_throughput(1, "beats_per_cycle", 1200, 2500);
       end
       "whole_burst": begin
-        cycle_limit = 16000;
-        run_throughput(2, "whole_burst_beats_per_cycle", 1200, 2500);
+        cycle_limit = 20000;
+        run_throughput(4, "whole_burst_beats_per_cycle", 3000, 6000, 0.9);
       end
       "segments": begin
         cycle_limit = 20000;

@@ -34,6 +34,7 @@ module txg_tb_memory #(
   longint unsigned now = 0;
   longint unsigned beats_returned = 0;
   longint unsigned rready_low_cycles = 0;
+  longint unsigned refused_cycles = 0;
   longint unsigned empty_cycles = 0;
   longint unsigned stray_beats = 0;
   longint unsigned after_last_beats = 0;
@@ -120,6 +121,12 @@ module txg_tb_memory #(
     return b;
   endfunction
 
+  // Whole bursts in the order of their address handshakes
+  function automatic burst_t oldest_burst();
+    if (order.size() == 0 || order[0].ready > now) return null;
+    return order[0];
+  endfunction
+
   function automatic bit all_due();
     return order.size() == 0 || order[$].ready <= now;
   endfunction
@@ -182,7 +189,9 @@ module txg_tb_memory #(
         b.id = arid;
         b.beat = araddr >> 6;
         b.beats = int'(arlen) + 1;
-        b.ready = now + LATENCY;
+        // A burst is offered from the edge after the one that picks it, so the in-order memory picks it an edge
+        // early to offer its first beat exactly LATENCY cycles after the handshake.
+        b.ready = now + LATENCY - (memory_mode == 4 ? 1 : 0);
         per_id[arid].push_back(b);
         order.push_back(b);
         cancel_stray(arid);
@@ -197,6 +206,7 @@ module txg_tb_memory #(
 
       // Data channel
       if (!rready) rready_low_cycles++;
+      if (rvalid && !rready) refused_cycles++;
       if (rvalid && int'(rid[7:6]) == stretch_partition) begin
         stretch_cycles++;
       end else begin
@@ -269,10 +279,10 @@ module txg_tb_memory #(
         end
         presenting = 0;
       end
-      if (!presenting && $urandom_range(99) >= rvalid_gap_percent) begin
+      if (!presenting && (memory_mode == 4 || $urandom_range(99) >= rvalid_gap_percent)) begin
         b = memory_mode == 3 ? rotation_burst() : null;
         presented_rotation = b != null;
-        if (b == null && pick_stray(stray_id)) begin
+        if (b == null && memory_mode != 4 && pick_stray(stray_id)) begin
           presenting = 1;
           presenting_stray = 1;
           rid <= stray_id;
@@ -282,7 +292,8 @@ module txg_tb_memory #(
           else rresp <= ($urandom_range(99) < exokay_percent) ? 2'b01 : 2'b00;
           rlast <= 1'b1;
         end else begin
-          if (b == null) b = (memory_mode == 2 && active != null) ? active : pick_burst();
+          if (memory_mode == 4) b = oldest_burst();
+          else if (b == null) b = (memory_mode == 2 && active != null) ? active : pick_burst();
           if (b != null) begin
             active = b;
             presented = b;

@@ -33,7 +33,9 @@ package txg_tb_pkg;
   bit checks_armed = 0;
   bit verbose = 0;
 
-  // Memory behaviour
+  // Memory behaviour. Mode 1 picks a due burst for each beat, 2 returns whole bursts picked at random, 3 gives the
+  // partitions beats in turn, and 4 returns whole bursts in the order of their address handshakes, one beat a
+  // cycle with no gaps or stray beats.
   int memory_mode = 1;
   int rvalid_gap_percent = 0;
   int arready_gap_percent = 0;
