@@ -37,9 +37,7 @@ module drain
   output logic                  free_valid,
   output logic [TAG_BITS-1:0]   free_tag,
   output logic [SLOT_BITS-1:0]  free_slot,
-  output logic                  free_source,
-
-  output logic                  event_packet
+  output logic                  free_source
 );
 
   // round robin
@@ -228,14 +226,12 @@ module drain
     end
   end
 
-  // frees and packet count
+  // frees
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
-      event_packet <= 1'b0;
     end else begin
       free_valid <= taken && at_end;
-      event_packet <= taken && rd_packet_last;
     end
   end
 

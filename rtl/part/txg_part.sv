@@ -326,8 +326,7 @@ module txg_part
     .free_valid     (free_valid),
     .free_tag       (free_tag),
     .free_slot      (free_slot),
-    .free_source    (free_source),
-    .event_packet   (event_packet)
+    .free_source    (free_source)
   );
 
   // read data stores, staging banks, aligner and stream output
@@ -368,5 +367,14 @@ module txg_part
     .tx_tid         (tx_tid),
     .tx_tuser       (tx_tuser)
   );
+
+  // packet count, at the tlast handshake
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      event_packet <= 1'b0;
+    end else begin
+      event_packet <= tx_tvalid && tx_tready && tx_tlast;
+    end
+  end
 
 endmodule
