@@ -5,8 +5,8 @@
 // core side, so a fabric reset drops the request but never changes what the
 // core side may still be reading. A new request is raised only once the last
 // acknowledge has been seen low. A transfer ends with a two-cycle ERROR while
-// the core logic is in reset, when it enters reset before the acknowledge
-// arrives, or when hsize is not a word.
+// the slave itself or the core logic is in reset, when the core logic enters
+// reset before the acknowledge arrives, or when hsize is not a word.
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -70,12 +70,25 @@ module ahb_slave (
   assign refuse = !core_ready_sync || (hsize != 3'b010);
 
   // transfer state
+  // The slave leaves a fabric reset three edges after the pin rises, and a
+  // master reset by the same pin may start a transfer at the first of them.
+  // While in reset the slave therefore answers a transfer with ERROR instead
+  // of the OKAY that the reset state would give it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
       request <= 1'b0;
+      if (state == ERROR_FIRST) begin
+        state <= ERROR_SECOND;
+        hreadyout <= 1'b1;
+      end else if (take) begin
+        state <= ERROR_FIRST;
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+      end else begin
+        state <= IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE, ERROR_SECOND: begin
