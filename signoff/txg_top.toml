@@ -112,9 +112,9 @@ reason = "Every burst has 64-byte beats and is INCR, so arsize is always 6 and a
 
 [[allow]]
 what = "constant_output"
-names = ["host_arlen[1]", "host_arlen[2]", "host_arlen[3]", "host_arlen[4]", "host_arlen[5]", "host_arlen[6]", "host_arlen[7]",
-         "dev_arlen[1]", "dev_arlen[2]", "dev_arlen[3]", "dev_arlen[4]", "dev_arlen[5]", "dev_arlen[6]", "dev_arlen[7]"]
-reason = "A burst has one or two beats, so arlen is 0 or 1 and its bits 7:1 are zero (Colorado-TXG interface, Read ports)."
+names = ["host_arlen[0]", "host_arlen[1]", "host_arlen[2]", "host_arlen[3]", "host_arlen[4]", "host_arlen[5]", "host_arlen[6]", "host_arlen[7]",
+         "dev_arlen[0]", "dev_arlen[1]", "dev_arlen[2]", "dev_arlen[3]", "dev_arlen[4]", "dev_arlen[5]", "dev_arlen[6]", "dev_arlen[7]"]
+reason = "Every burst is one beat, so arlen is always 0 (Colorado-TXG interface, Read ports)."
 
 # Inputs that the design does not use
 [[allow]]

@@ -1,10 +1,12 @@
 // AR channel of one read port
 //
 // Each partition's requests wait in its own queue, and the arbiter issues
-// one burst of at most two beats at a time, round robin over the partitions
-// with a request, so a long read never holds up the other partitions. The
-// burst is loaded into the AR register whenever that register is empty or
-// being taken, and arready only enables the load.
+// every beat as a burst of its own, round robin over the partitions with a
+// request. A memory that returns bursts in issue order then interleaves the
+// partitions' beats as the arbiter did, which the read buffers need, because
+// each partition's link takes only half a beat a cycle. The burst is loaded
+// into the AR register whenever that register is empty or being taken, and
+// arready only enables the load.
 module read_arbiter
   import txg_pkg::*;
 (
@@ -32,7 +34,6 @@ module read_arbiter
   logic [NUM_PARTS-1:0]       head_valid;
   logic [NUM_PARTS-1:0][63:6] head_address;
   logic [NUM_PARTS-1:0][5:0]  head_tag;
-  logic [NUM_PARTS-1:0]       head_length;
   logic [NUM_PARTS-1:0]       issue;
   logic [1:0]                 last_grant;
   logic [1:0]                 grant;
@@ -40,12 +41,10 @@ module read_arbiter
   logic                       grant_valid;
   logic [63:6]                grant_address;
   logic [5:0]                 grant_tag;
-  logic                       grant_length;
   logic                       load;
   logic                       address_clk;
   logic [63:6]                burst_address;
   logic [7:0]                 burst_id;
-  logic                       burst_length;
 
   for (genvar part = 0; part < NUM_PARTS; part++) begin : gen_part
     assign grant_select[part] = grant_valid && (grant == 2'(part));
@@ -63,7 +62,6 @@ module read_arbiter
       .head_valid   (head_valid[part]),
       .head_address (head_address[part]),
       .head_tag     (head_tag[part]),
-      .head_length  (head_length[part]),
       .issue        (issue[part])
     );
   end
@@ -84,11 +82,9 @@ module read_arbiter
   always_comb begin
     grant_address = '0;
     grant_tag = '0;
-    grant_length = 1'b0;
     for (int part = 0; part < NUM_PARTS; part++) begin
       grant_address = grant_address | (head_address[part] & {58{grant_select[part]}});
       grant_tag = grant_tag | (head_tag[part] & {6{grant_select[part]}});
-      grant_length = grant_length | (head_length[part] && grant_select[part]);
     end
   end
 
@@ -105,7 +101,6 @@ module read_arbiter
   always_ff @(posedge address_clk) begin
     burst_address <= grant_address;
     burst_id <= {grant, grant_tag};
-    burst_length <= grant_length;
   end
 
   always_ff @(posedge clk) begin
@@ -122,7 +117,7 @@ module read_arbiter
 
   assign araddr = {burst_address, 6'd0};
   assign arid = burst_id;
-  assign arlen = {7'd0, burst_length};
+  assign arlen = 8'd0;
   assign arsize = 3'd6;
   assign arburst = 2'b01;
 

@@ -1,10 +1,9 @@
 // Read request queue of one partition on one read port
 //
 // Holds the partition's requests, one per request credit, and presents the
-// next burst of the oldest one, which is two beats long except for the last
-// burst of an odd length. A read never crosses 4 KB, so a burst address only
-// changes the low six bits of the beat address. The request is popped, and its
-// credit returned, when its last burst is issued.
+// next beat of the oldest one as a burst of its own. A read never crosses 4 KB,
+// so a burst address only changes the low six bits of the beat address. The
+// request is popped, and its credit returned, when its last beat is issued.
 module request_queue
   import txg_pkg::*;
 (
@@ -19,11 +18,10 @@ module request_queue
   input  logic [5:0]  push_tag,
   output logic        credit,
 
-  // next burst
+  // next beat
   output logic        head_valid,
   output logic [63:6] head_address,
   output logic [5:0]  head_tag,
-  output logic        head_length,
   input  logic        issue
 );
 
@@ -36,7 +34,7 @@ module request_queue
   logic [5:0]             entry_tag [REQ_CREDITS];
   logic [63:6]            address;
   logic [2:0]             beats;
-  logic [1:0]             burst;
+  logic [2:0]             beat;
   logic                   last;
   logic                   pop;
 
@@ -76,11 +74,10 @@ module request_queue
     end
   end
 
-  // next burst
+  // next beat
   assign head_valid = |(entry_valid & read_select);
-  assign last = (burst == beats[2:1]);
-  assign head_address = {address[63:12], address[11:6] + {3'd0, burst, 1'b0}};
-  assign head_length = last ? beats[0] : 1'b1;
+  assign last = (beat == beats);
+  assign head_address = {address[63:12], address[11:6] + {3'd0, beat}};
   assign pop = issue && last;
 
   always_ff @(posedge clk) begin
@@ -88,7 +85,7 @@ module request_queue
       write_select <= REQ_CREDITS'(1);
       read_select <= REQ_CREDITS'(1);
       entry_valid <= '0;
-      burst <= 2'd0;
+      beat <= 3'd0;
       credit <= 1'b0;
     end else begin
       if (push) begin
@@ -99,9 +96,9 @@ module request_queue
       end
       entry_valid <= (entry_valid | (push ? write_select : '0)) & ~(pop ? read_select : '0);
       if (pop) begin
-        burst <= 2'd0;
+        beat <= 3'd0;
       end else if (issue) begin
-        burst <= burst + 2'd1;
+        beat <= beat + 3'd1;
       end
       credit <= pop;
     end

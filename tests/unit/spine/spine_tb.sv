@@ -212,6 +212,7 @@ module spine_tb;
   int     req_credits [2][NUM_PARTS];
   int     skipped [2][NUM_PARTS];
   int     link_fill [2][NUM_PARTS];
+  int     link_credits [2][NUM_PARTS];
   int     occupancy [2][NUM_PARTS];
   int     half_index [2][NUM_PARTS];
   logic [3:0] flags_seen [NUM_PARTS];
@@ -379,11 +380,11 @@ module spine_tb;
             req_beats[port][part] <= beats;
             req_tag[port][part] <= tag;
             req_credits[port][part]--;
-            for (int burst = 0; burst <= int'(beats[2:1]); burst++) begin
+            for (int burst = 0; burst <= int'(beats); burst++) begin
               burst_t entry;
-              entry.address = address + 58'(2 * burst);
+              entry.address = address + 58'(burst);
               entry.tag = tag;
-              entry.length = (burst == int'(beats[2:1])) ? beats[0] : 1'b1;
+              entry.length = 1'b0;
               expected_bursts[port][part].push_back(entry);
             end
           end
@@ -538,6 +539,7 @@ module spine_tb;
         for (int part = 0; part < NUM_PARTS; part++) begin
           beats_for[port][part].delete();
           occupancy[port][part] = 0;
+          link_credits[port][part] = LINK_CREDITS;
           half_index[port][part] = 0;
         end
       end else begin
@@ -554,6 +556,7 @@ module spine_tb;
           if (rvalid[port] && rready[port] && int'(rid[port][7:6]) == part) begin
             occupancy[port][part] += 2;
           end
+          link_credits[port][part] += int'(rd_credit[port][part]) - int'(rd_valid[port][part]);
           if (rd_valid[port][part]) begin
             occupancy[port][part]--;
             if (beats_for[port][part].size() == 0) begin
@@ -581,7 +584,8 @@ module spine_tb;
               end
             end
           end
-          if (occupancy[port][part] > 2) begin
+          // room for a beat next cycle: two halves ahead of it once next cycle's send has gone
+          if (occupancy[port][part] > 3 || (occupancy[port][part] == 3 && link_credits[port][part] == 0)) begin
             room = 1'b0;
           end
         end
@@ -624,11 +628,25 @@ module spine_tb;
   logic last_hreadyout = 1'b1;
   logic last_hresp = 1'b0;
 
+  // A transfer started while the slave is in reset ends with the two-cycle ERROR,
+  // so only that response may drive hreadyout low during a fabric reset.
+  // The slave enters reset one edge after the pin falls.
+  logic started_in_reset = 1'b0;
+  int   low_edges = 0;
+
+  always @(posedge fab_clk) begin
+    started_in_reset <= low_edges >= 1 && ahb_hsel && ahb_htrans[1] && ahb_hreadyout;
+    low_edges = fab_rst_n ? 0 : low_edges + 1;
+  end
+
   always @(negedge fab_clk) begin
     if (!fab_rst_n) begin
       fab_reset_edges++;
-      if (fab_reset_edges > 2 && (!ahb_hreadyout || ahb_hresp)) begin
+      if (fab_reset_edges > 2 && !started_in_reset && !(last_hresp && !last_hreadyout) && (!ahb_hreadyout || ahb_hresp)) begin
         fail("AHB response during fabric reset");
+      end
+      if (started_in_reset && !(ahb_hresp && !ahb_hreadyout)) begin
+        fail("transfer started during fabric reset without an ERROR response");
       end
     end else begin
       fab_reset_edges = 0;
