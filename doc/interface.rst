@@ -44,14 +44,15 @@ Both resets may be asserted at any time, alone or together. Their assertion reac
 
 A core reset (``core_rst_n`` low) must last at least 32 ``core_clk`` cycles and at least 8 ``fab_clk`` cycles. It clears every tag, slot, credit, queue, buffer, counter and register of the core logic (configuration registers return to their reset values) and ends every transfer on the read, descriptor and stream interfaces. Data held in the staging SRAMs is not cleared and is never sent without being written again. While the core logic is in reset, the AHB-Lite slave answers every transfer with an ERROR response.
 
-A fabric reset (``fab_rst_n`` low) must last at least 8 ``fab_clk`` cycles and at least 8 ``core_clk`` cycles. It clears only the AHB-Lite slave. The register file and all traffic go on unchanged. An AHB-Lite write that is in progress when the fabric reset starts either takes effect whole or not at all. No partial or corrupted register write can result.
+A fabric reset (``fab_rst_n`` low) must last at least 8 ``fab_clk`` cycles and at least 8 ``core_clk`` cycles. It clears only the AHB-Lite slave. The register file and all traffic go on unchanged. An AHB-Lite write that is in progress when the fabric reset starts either takes effect whole or not at all. No partial or corrupted register write can result. The slave is in reset from the first ``fab_clk`` rising edge after ``fab_rst_n`` falls to the third rising edge after it rises.
 
-While a reset is asserted, and until the logic behind a port has left reset:
+While the core reset is asserted, and until the core logic has left reset:
 
 - ``desc_ready`` is low,
 - ``host_rready`` and ``dev_rready`` are low,
-- ``host_arvalid``, ``dev_arvalid``, ``tx*_tvalid`` and every ``desc_credit`` bit are low,
-- ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during a fabric reset, and no transfer is taken.
+- ``host_arvalid``, ``dev_arvalid``, ``tx*_tvalid`` and every ``desc_credit`` bit are low.
+
+While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY as long as no transfer is started, which is the case for a master reset by the same ``fab_rst_n``, since it drives IDLE. A transfer whose address phase is sampled while the slave is in reset, including the first three ``fab_clk`` edges after ``fab_rst_n`` rises, ends with the two-cycle ERROR response and has no effect. A transfer sampled at the fourth edge or later is carried out.
 
 ``desc_ready``, ``host_rready`` and ``dev_rready`` rise between the 4th and the 16th ``core_clk`` rising edge after ``core_rst_n`` rises. The descriptor source then holds two credits for each port.
 
@@ -77,7 +78,7 @@ Descriptor port
      - out
      - From registers. Bit ``p`` is high for one cycle each time partition ``p`` takes a descriptor from its queue, and returns one credit for port ``p``.
 
-A descriptor is taken in each cycle in which ``desc_valid`` and ``desc_ready`` are both high. The source holds two credits for each port after reset, spends one for each descriptor it sends for that port, and regains one for each cycle in which ``desc_credit[p]`` is high. It sends a descriptor for port ``p`` only while it holds a credit for port ``p``, so a stalled port never holds up another. A descriptor for a port whose queue is full (sent without a credit) is dropped and sets ``DESC_OVERFLOW``. No credit is returned for it.
+A descriptor is taken in each cycle in which ``desc_valid`` and ``desc_ready`` are both high. The source holds two credits for each port after reset, spends one for each descriptor it sends for that port, and regains one for each cycle in which ``desc_credit[p]`` is high. It sends a descriptor for port ``p`` only while it holds a credit for port ``p``, so a stalled port never holds up another. A descriptor sent without a credit is dropped, and sets ``DESC_OVERFLOW``, when its port's two-entry queue is full as it arrives, and is otherwise taken. No credit is returned for a dropped descriptor.
 
 A descriptor is one gather segment:
 
@@ -89,7 +90,7 @@ A descriptor is one gather segment:
      - Meaning
    * - 63:0
      - ``address``
-     - Byte address of the segment's first byte.
+     - Byte address of the segment's first byte. A segment must not run past byte address 2**64 - 1.
    * - 76:64
      - ``length``
      - Length in bytes, 1 to 4,096.
@@ -141,7 +142,7 @@ The host read port (``host_``, memory behind PCIe) and the device read port (``d
      - ``{partition[1:0], tag[5:0]}``.
    * - ``*_arlen[7:0]``
      - out
-     - Beats less one, 0 or 1.
+     - Always 0 (one beat).
    * - ``*_arsize[2:0]``
      - out
      - Always 6 (64 bytes).
@@ -164,9 +165,9 @@ The host read port (``host_``, memory behind PCIe) and the device read port (``d
      - in
      - Accepted and not used. The block counts beats itself.
 
-Each segment is read in reads of up to eight 64-byte beats. The first read starts at the beat that holds the segment's first byte, each later read starts at the beat after the previous read's last, and a read also ends at each 4 KB boundary, so a 64-byte aligned 512 B segment that crosses no 4 KB boundary is one read wherever it lies. Each read has an ID of its own for as long as it is outstanding, and is issued as AXI bursts of at most two beats with that ID, in address order. As AXI4 requires, bursts of one ID return in the order issued. Bursts of different IDs may return in any order and their beats may interleave. The partitions' requests are arbitrated round robin for each burst.
+Each segment is read in reads of up to eight 64-byte beats. The first read starts at the beat that holds the segment's first byte, each later read starts at the beat after the previous read's last, and a read also ends at each 4 KB boundary, so a 64-byte aligned 512 B segment that crosses no 4 KB boundary is one read wherever it lies. Each read has an ID of its own for as long as it is outstanding, and is issued as one-beat AXI bursts with that ID, in address order. A partition's reads on one read port are issued in descriptor order. As AXI4 requires, bursts of one ID return in the order issued. Bursts of different IDs may return in any order. The partitions' requests are arbitrated round robin for each beat, so a memory that returns bursts in issue order gives the partitions' beats in turn while all of them have reads.
 
-A beat with an error response is accepted like any other, and the packet that it belongs to is sent with ``tuser`` high on each of its beats, with bytes of undefined value in place of the failed data. An ID is outstanding from the cycle in which its read is given a tag, which comes before the read's address handshake, until the read's slot is freed. A beat whose ID is not outstanding, or that comes after the last beat of its read, is accepted, dropped and counted in ``STRAY_DATA`` (two for a beat), and no read is affected. A beat with the ID of a read whose address has not yet been sent breaks the AXI protocol, and it is taken as that read's data. A stray beat with an error response counts in ``READ_ERRORS`` as well, and marks no packet.
+A beat with an error response is accepted like any other, and the packet that it belongs to is sent with ``tuser`` high on each of its beats, with bytes of undefined value in place of the failed data. An ID is outstanding from the cycle in which its read is given a tag, which comes before the read's first address handshake, until the read's slot is freed. An ID is outstanding only on the read port of its read, and a beat with it on the other port is stray. A beat whose ID is not outstanding, or that comes after the last beat of its read, is accepted, dropped and counted in ``STRAY_DATA`` (two for a beat), and no read is affected. A beat with the ID of a read whose address has not yet been sent breaks the AXI protocol, and it is taken as that read's data. A stray beat with an error response counts in ``READ_ERRORS`` as well, and marks no packet.
 
 The memory may hold ``rvalid`` low for any time, and may return a beat in the first cycle after ``rready`` rises. While the beats that a read port is offered go to the four partitions in turn (partition 0, 1, 2, 3, 0 and so on, by ``rid[7:6]``) and every stream is ready, the port takes a beat in every cycle: ``rready`` stays high from the fifth cycle of such a run to its end. Beats for one partition in consecutive cycles can make ``rready`` fall for a cycle.
 
@@ -225,7 +226,7 @@ AHB-Lite register port
      - Write when high.
    * - ``ahb_hsize[2:0]``
      - in
-     - Only word transfers (2) are supported. Any other size gets an ERROR response.
+     - Only word transfers (2) are supported. Any other size gets an ERROR response and has no effect.
    * - ``ahb_hwdata[31:0]``
      - in
      - Write data, in the data phase.
@@ -242,12 +243,14 @@ AHB-Lite register port
      - out
      - Read data, valid in the cycle in which ``hreadyout`` is high at the end of a read.
 
-A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. A transfer that the core logic has already carried out when the core reset starts may still end with OKAY, and the reset then clears what it wrote. An address with no register reads as zero and ignores writes, with an OKAY response.
+A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. A transfer taken within five ``fab_clk`` cycles after ``core_rst_n`` rises may still end with ERROR, with no effect, and a later one is carried out. A transfer that the core logic has already carried out when the core reset starts may still end with OKAY, and the reset then clears what it wrote. After a fabric reset, a transfer whose address phase is sampled at one of the first three ``fab_clk`` edges after ``fab_rst_n`` rises ends with the two-cycle ERROR response and has no effect, and one sampled at the fourth edge or later is carried out (Reset behaviour). An address with no register reads as zero and ignores writes, with an OKAY response.
 
 Registers
 ~~~~~~~~~
 
 All registers are 32 bits and lie in the core logic. A read returns the value at the moment that the core logic carries it out. Counters are 32-bit, wrap at 2**32, and are cleared only by a core reset. Bits not named read as zero.
+
+Counters and flags take their events after a fixed delay. ``READ_ERRORS`` and the ``READ_ERROR`` flag take an error beat at the first ``core_clk`` edge after its R handshake. ``PACKETS`` takes a packet at the second edge after the edge at which its ``tlast`` beat is taken. ``STRAY_DATA`` and the ``STRAY_DATA`` flag take a stray half at the third edge after its partition captures it from the link, which for a beat's first half is the fourth edge after its R handshake when the link does not wait for a credit. ``BAD_DESCRIPTORS`` and the ``BAD_DESCRIPTOR`` flag take a malformed descriptor when its partition reaches it, which can be behind a descriptor of the port that waits for a slot or a tag.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +314,14 @@ All registers are 32 bits and lie in the core logic. A read returns the value at
 Pools and order
 ~~~~~~~~~~~~~~~
 
-Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last half has been read out of staging for the stream. The stream's output pipeline holds at most eight halves, so at most eight reads more than a pool's size can lie between their address handshake and the stream beat that carries their last byte. A port has 40 tags, so at most 40 of its reads are outstanding at once, whatever its pools hold. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty or every tag is in use, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
+Each port reads into 64 staging slots of 512 bytes, split into a host pool and a device pool. Each read takes a slot from the pool of its source and a tag, and both are free again once the read's last half has been read out of staging for the stream. The stream's output pipeline holds at most eight halves, so at most eight reads more than a pool's size can lie between their first address handshake and the stream beat that carries their last byte. A port has 40 tags, so at most 40 of its reads are outstanding at once, whatever its pools hold. Reads are given slots and tags strictly in descriptor order, so a descriptor waits while the pool of its source is empty or every tag is in use, and so do all descriptors of its port behind it. The smallest pool of 15 slots holds the largest packet (four segments, each starting at the last byte of a 4 KB page, need 15 reads), so a port never deadlocks while its queues are enabled. A disabled queue holds its slots, and can stop its port once it has taken a pool.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 - Two descriptors for different ports: independent. Their reads may be issued and their packets sent in any order.
-- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the packets that its port has not yet chosen to send. The drain chooses up to three packets ahead of the stream, so up to three packets of a queue that has just been disabled can still leave, besides a packet whose first beat is already on the stream. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
+- A register write and traffic: a ``QUEUE_ENABLE`` write takes effect for the packets that its port has not yet chosen to send. The drain and the stream's output pipeline hold up to eight packets already chosen, so up to eight packets of a queue that has just been disabled can still leave, besides a packet whose first beat has been offered on the stream. A ``POOL_SIZE`` write is taken only on an idle port, so it never meets traffic of that port. Counter increments in the cycle of a read are seen by the next read.
+- A ``POOL_SIZE`` write and a descriptor for its port that arrive together are taken in either order.
 - A ``FLAGS`` write of 1 in the cycle in which the same flag is set again leaves the flag set.
 - Two AHB-Lite transfers: done in order, one at a time.
 - An AHB-Lite transfer and a core reset: the transfer ends with ERROR and has no effect.
