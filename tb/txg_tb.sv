@@ -650,6 +650,7 @@ module txg_tb;
     int late_tag;
     int first_tag;
     int waits;
+    int write_reset_edge;
     ahb_result_t r;
     bit [31:0] old_value;
     bit [31:0] new_value;
@@ -682,6 +683,7 @@ module txg_tb;
       hold_and_release(0, 1, 8, 5);
       first_tag = bench::ahb_issue(0, bench::port_register(3, QUEUE_ENABLE), 0);
       bench::ahb_wait(tag, r);
+      write_reset_edge = r.slave_reset ? r.reset_edge : 0;
       bench::ahb_wait(late_tag, r);
       bench::ahb_wait(first_tag, r);
       if (!r.error && r.data != old_value && r.data != new_value) begin
@@ -692,6 +694,10 @@ module txg_tb;
       if (value != old_value && value != new_value) begin
         bench::fail($sformatf("write cut by a fabric reset in cycle %0d left QUEUE_ENABLE[3] at 0x%08h (old 0x%08h, new 0x%08h)",
                               k, value, old_value, new_value));
+      end
+      if (write_reset_edge != 0 && value != old_value) begin
+        bench::fail($sformatf("write sampled at fab edge %0d of a fabric reset set QUEUE_ENABLE[3] to 0x%08h", write_reset_edge,
+                              value));
       end
       $display("fabric reset in cycle %0d of a write: %s", k, value == new_value ? string'("taken") : string'("not taken"));
       old_value = value;

@@ -25,6 +25,8 @@ module txg_tb_ahb (
   int fab_reset_count = 0;
   int start_fab_reset_count = 0;
   int edges_since_fab_reset = 0;
+  int edges_of_fab_reset = 0;
+  bit cut_by_reset;
 
   initial begin
     hsel = 1'b0;
@@ -40,14 +42,16 @@ module txg_tb_ahb (
   always @(posedge clk) begin
     fab_edges++;
     edges_since_fab_reset = fab_rst_n ? edges_since_fab_reset + 1 : 0;
+    edges_of_fab_reset = fab_rst_n ? 0 : edges_of_fab_reset + 1;
 
     // Data phase
     if (data_busy) begin
-      if (!fab_rst_n || fab_reset_count != start_fab_reset_count) result.fab_reset = 1;
+      cut_by_reset = fab_reset_count != start_fab_reset_count;
+      if (!fab_rst_n || cut_by_reset) result.fab_reset = 1;
       if (hreadyout) begin
         result.error = hresp;
         result.data = hrdata;
-        if (!result.fab_reset && checks_armed) begin
+        if ((!result.fab_reset || (result.slave_reset && !cut_by_reset)) && checks_armed) begin
           if (hresp && !error_first) bench::fail($sformatf("AHB 0x%03h: ERROR response of one cycle", data_request.address));
           if (!hresp && error_first) bench::fail($sformatf("AHB 0x%03h: ERROR response not completed", data_request.address));
         end
@@ -57,12 +61,14 @@ module txg_tb_ahb (
           bench::fail($sformatf("AHB %s 0x%03h taken during core reset ended OKAY",
                                 data_request.write ? string'("write") : string'("read"), data_request.address));
         end
-        // The slave leaves a fabric reset at the third edge after fab_rst_n rises, and a transfer sampled up to
-        // that edge must end with ERROR
-        if (result.release_edge inside {[1:3]} && !result.fab_reset && checks_armed && !hresp) begin
-          bench::fail($sformatf("AHB %s 0x%03h sampled at fab edge %0d after the fabric reset release ended OKAY after %0d wait cycles, expected the two-cycle ERROR",
+        // The slave is in reset from the first edge with fab_rst_n low to the third edge after it rises, and a
+        // transfer sampled in that window must end with ERROR unless a further fabric reset cut it
+        if (result.slave_reset && !cut_by_reset && checks_armed && !hresp) begin
+          bench::fail($sformatf("AHB %s 0x%03h sampled %s ended OKAY after %0d wait cycles, expected the two-cycle ERROR",
                                 data_request.write ? string'("write") : string'("read"), data_request.address,
-                                result.release_edge, result.waits));
+                                result.reset_edge != 0 ? $sformatf("at fab edge %0d of a fabric reset", result.reset_edge) :
+                                $sformatf("at fab edge %0d after the fabric reset release", result.release_edge),
+                                result.waits));
         end else if (result.waits == 0 && !result.fab_reset && checks_armed) begin
           bench::fail($sformatf("AHB transfer to 0x%03h not taken", data_request.address));
         end
@@ -84,12 +90,14 @@ module txg_tb_ahb (
           data_busy = 1;
           error_first = 0;
           result = '{error: 0, data: 0, waits: 0, core_reset: !core_rst_n, fab_reset: !fab_rst_n,
-                     release_edge: edges_since_fab_reset};
+                     release_edge: edges_since_fab_reset, reset_edge: edges_of_fab_reset,
+                     slave_reset: edges_since_fab_reset <= 3};
           start_fab_reset_count = fab_reset_count;
           hwdata <= address_request.write ? address_request.data : 32'h0;
         end else begin
           ahb_results[address_request.tag] = '{error: 0, data: 0, waits: 0, core_reset: 0, fab_reset: 0,
-                                               release_edge: edges_since_fab_reset};
+                                               release_edge: edges_since_fab_reset, reset_edge: edges_of_fab_reset,
+                                               slave_reset: 0};
         end
         address_busy = 0;
       end

@@ -155,6 +155,8 @@ package txg_tb_pkg;
     bit core_reset;
     bit fab_reset;
     int release_edge;
+    int reset_edge;
+    bit slave_reset;
   } ahb_result_t;
 
   ahb_request_t ahb_requests[$];
