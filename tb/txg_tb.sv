@@ -235,6 +235,8 @@ module txg_tb;
     .host_arvalid (host_arvalid),
     .dev_arvalid  (dev_arvalid),
     .tvalid       (tx_tvalid),
+    .hsel         (ahb_hsel),
+    .htrans       (ahb_htrans),
     .hreadyout    (ahb_hreadyout),
     .hresp        (ahb_hresp)
   );

@@ -12,6 +12,8 @@ module txg_tb_monitor (
   input logic       host_arvalid,
   input logic       dev_arvalid,
   input logic [3:0] tvalid,
+  input logic       hsel,
+  input logic [1:0] htrans,
   input logic       hreadyout,
   input logic       hresp
 );
@@ -22,6 +24,10 @@ module txg_tb_monitor (
   int core_high_edges = 0;
   bit core_open = 0;
   int fab_low_edges = 0;
+  int fab_release_edges = 0;
+  int fab_window_edges = 0;
+  bit error_owed = 0;
+  bit error_started = 0;
   bit [2:0] ready_seen = '0;
   bit bypassed = 0;
 
@@ -72,16 +78,39 @@ module txg_tb_monitor (
     end
   end
 
-  // Fabric reset: ready with OKAY from the second edge after assertion
+  // Fabric reset: the slave is in reset from the first edge with fab_rst_n low to the third edge after it rises.
+  // From the third edge of that window it is ready with OKAY, except for the two-cycle ERROR of a transfer
+  // sampled in the window. The first two edges are left to the transfer in progress when the reset started.
   always @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      fab_low_edges++;
-      if (fab_low_edges >= (first_fab_reset ? 8 : 3) && (!hreadyout || hresp)) begin
-        bench::fail($sformatf("AHB hreadyout %0b hresp %0b at fab edge %0d of a fabric reset", hreadyout, hresp,
-                              fab_low_edges));
-      end
+    bit in_reset;
+    bit allowed;
+    string expected;
+    fab_release_edges = fab_rst_n ? fab_release_edges + 1 : 0;
+    in_reset = fab_release_edges <= 3;
+    fab_low_edges = fab_rst_n ? 0 : fab_low_edges + 1;
+    fab_window_edges = in_reset ? fab_window_edges + 1 : 0;
+
+    // Response owed to a transfer sampled in reset
+    expected = "";
+    if (error_owed) begin
+      allowed = hresp && hreadyout == error_started;
+      expected = error_started ? ", expected the second ERROR cycle" : ", expected the first ERROR cycle";
+      error_started = !hreadyout && hresp;
+      if (hreadyout) error_owed = 0;
     end else begin
-      fab_low_edges = 0;
+      allowed = hreadyout && !hresp;
+    end
+
+    if (in_reset && fab_window_edges >= (first_fab_reset ? 8 : 3) && !allowed) begin
+      bench::fail($sformatf("AHB hreadyout %0b hresp %0b at fab edge %0d %s%s", hreadyout, hresp,
+                            fab_rst_n ? fab_release_edges : fab_low_edges,
+                            fab_rst_n ? string'("after the fabric reset release") : string'("of a fabric reset"),
+                            expected));
+    end
+
+    if (in_reset && hsel && htrans[1] && hreadyout) begin
+      error_owed = 1;
+      error_started = 0;
     end
   end
 
