@@ -22,7 +22,7 @@ flat_sta = mkdir -p $(@D) && flock $(FLAT_BUILD)/sta.lock env FLAT_MODE=$(word 1
   FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_THREADS=$(FLAT_THREADS) FLAT_REPORTS=$(@D) $(3) \
   sta -no_init -exit $(1) > $(@D)/sta.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/sta.log; exit 1; }
 
-.PHONY: flat-timing flat-timing-bad flat-timing-bad-parasitics clock-report clock-report-bad flat-inputs
+.PHONY: flat-timing flat-timing-bad flat-timing-bad-parasitics clock-report clock-report-bad clock-report-hold-rule flat-inputs
 
 # Sessions run again whenever the input folders or the development switch change.
 flat-inputs:
@@ -106,6 +106,20 @@ CLOCK_MEASURES := $(foreach session,$(CLOCK_SESSIONS),$(FLAT_BUILD)/clock/flat/$
 clock-report: $(CLOCK_MEASURES) tests/clock_report/judge.py $(CLOCK_LIMITS)
 	python3 tests/clock_report/judge.py --reports $(FLAT_BUILD)/clock --sessions $(CLOCK_SESSIONS) \
 	  --clocks core_clk fab_clk --limits $(CLOCK_LIMITS) --output $(FLAT_BUILD)/clock_report.txt
+
+# The hold buffer rule on both repairs' names, and a rule that knows only
+# repair_timing's names, which must fail on the ECO's cells.
+clock-report-hold-rule: tests/clock_report/hold_buffer.tcl tests/clock_report/hold_buffer_test.tcl \
+    tests/cases/hold_buffer_repair_timing_only.tcl
+	@mkdir -p $(FLAT_BUILD)
+	@sta -no_init -exit tests/clock_report/hold_buffer_test.tcl 2>&1 | grep "^hold_buffer:" | tee $(FLAT_BUILD)/hold_rule.txt
+	@grep -q "^hold_buffer: pass" $(FLAT_BUILD)/hold_rule.txt
+	@HOLD_RULE=tests/cases/hold_buffer_repair_timing_only.tcl sta -no_init -exit tests/clock_report/hold_buffer_test.tcl 2>&1 \
+	  | grep "^hold_buffer:" > $(FLAT_BUILD)/hold_rule_bad.txt || true
+	@if ! grep -q "^hold_buffer: FAIL, 4 of " $(FLAT_BUILD)/hold_rule_bad.txt; then \
+	  echo "clock-report-hold-rule: FAIL, the rule of repair_timing's names alone did not miss the four ECO and HB cases"; \
+	  cat $(FLAT_BUILD)/hold_rule_bad.txt; exit 1; fi
+	@echo "clock-report-hold-rule: the rule of repair_timing's names alone fails as it must"; grep "hold_fix" $(FLAT_BUILD)/hold_rule_bad.txt
 
 # The same measurements against a skew bound of 1 ps must fail on skew.
 clock-report-bad: $(CLOCK_MEASURES) tests/clock_report/judge.py $(CLOCK_LIMITS)

@@ -1,6 +1,7 @@
 # Clock arrivals, slews and cell counts at one corner and mode, flat or of the partition alone (sta)
 
 source [file dirname [info script]]/../flat_timing/load.tcl
+source [file dirname [info script]]/hold_buffer.tcl
 
 proc ps {seconds} {
   return [format %.2f [expr {$seconds * 1e12}]]
@@ -103,7 +104,6 @@ if {$alone} {
 }
 
 # Cells by level
-# repair_timing names each hold buffer holdN, where N is a number.
 if {!$alone} {
   set cells {}
   foreach cell [get_cells -hierarchical *] {
@@ -116,7 +116,7 @@ if {!$alone} {
       set level spine
     }
     set master [get_property $cell ref_name]
-    set hold [expr {[regexp {^hold\d+$} [lindex [split $name /] end]] && [get_property [get_lib_cells -of_objects $cell] is_buffer]}]
+    set hold [hold_buffer $name $master]
     dict incr cells "$level $master $hold"
   }
   dict for {key count} $cells {
