@@ -44,7 +44,7 @@ Both resets may be asserted at any time, alone or together. Their assertion reac
 
 A core reset (``core_rst_n`` low) must last at least 32 ``core_clk`` cycles and at least 8 ``fab_clk`` cycles. It clears every tag, slot, credit, queue, buffer, counter and register of the core logic (configuration registers return to their reset values) and ends every transfer on the read, descriptor and stream interfaces. Data held in the staging SRAMs is not cleared and is never sent without being written again. While the core logic is in reset, the AHB-Lite slave answers every transfer with an ERROR response.
 
-A fabric reset (``fab_rst_n`` low) must last at least 8 ``fab_clk`` cycles and at least 8 ``core_clk`` cycles. It clears only the AHB-Lite slave. The register file and all traffic go on unchanged. An AHB-Lite write that is in progress when the fabric reset starts either takes effect whole or not at all. No partial or corrupted register write can result. The slave is in reset from the first ``fab_clk`` rising edge after ``fab_rst_n`` falls to the third rising edge after it rises.
+A fabric reset (``fab_rst_n`` low) must last at least 8 ``fab_clk`` cycles and at least 8 ``core_clk`` cycles. It clears only the AHB-Lite slave. The register file and all traffic go on unchanged. An AHB-Lite write that is in progress when the fabric reset starts either takes effect whole or not at all. No partial or corrupted register write can result. The slave is in reset from the second ``fab_clk`` rising edge after ``fab_rst_n`` falls to the third rising edge after it rises. A transfer sampled at the first edge after the fall is in progress when the reset starts.
 
 While the core reset is asserted, and until the core logic has left reset:
 
