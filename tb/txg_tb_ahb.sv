@@ -26,6 +26,7 @@ module txg_tb_ahb (
   int start_fab_reset_count = 0;
   int edges_since_fab_reset = 0;
   int edges_of_fab_reset = 0;
+  bit slave_in_reset;
   bit cut_by_reset;
 
   initial begin
@@ -41,6 +42,9 @@ module txg_tb_ahb (
 
   always @(posedge clk) begin
     fab_edges++;
+    // The slave is in reset from the second edge with fab_rst_n low to the third edge after it rises, so at an edge
+    // at which fab_rst_n was low at one of the three edges before
+    slave_in_reset = edges_since_fab_reset <= 2;
     edges_since_fab_reset = fab_rst_n ? edges_since_fab_reset + 1 : 0;
     edges_of_fab_reset = fab_rst_n ? 0 : edges_of_fab_reset + 1;
 
@@ -61,8 +65,8 @@ module txg_tb_ahb (
           bench::fail($sformatf("AHB %s 0x%03h taken during core reset ended OKAY",
                                 data_request.write ? string'("write") : string'("read"), data_request.address));
         end
-        // The slave is in reset from the first edge with fab_rst_n low to the third edge after it rises, and a
-        // transfer sampled in that window must end with ERROR unless a further fabric reset cut it
+        // A transfer sampled while the slave is in reset must end with ERROR unless a further fabric reset cut it.
+        // One sampled at the first edge with fab_rst_n low is in progress when the reset starts and may end either way.
         if (result.slave_reset && !cut_by_reset && checks_armed && !hresp) begin
           bench::fail($sformatf("AHB %s 0x%03h sampled %s ended OKAY after %0d wait cycles, expected the two-cycle ERROR",
                                 data_request.write ? string'("write") : string'("read"), data_request.address,
@@ -91,7 +95,7 @@ module txg_tb_ahb (
           error_first = 0;
           result = '{error: 0, data: 0, waits: 0, core_reset: !core_rst_n, fab_reset: !fab_rst_n,
                      release_edge: edges_since_fab_reset, reset_edge: edges_of_fab_reset,
-                     slave_reset: edges_since_fab_reset <= 3};
+                     slave_reset: slave_in_reset};
           start_fab_reset_count = fab_reset_count;
           hwdata <= address_request.write ? address_request.data : 32'h0;
         end else begin

@@ -78,15 +78,17 @@ module txg_tb_monitor (
     end
   end
 
-  // Fabric reset: the slave is in reset from the first edge with fab_rst_n low to the third edge after it rises.
+  // Fabric reset: the slave is in reset from the second edge with fab_rst_n low to the third edge after it rises.
   // From the third edge of that window it is ready with OKAY, except for the two-cycle ERROR of a transfer
-  // sampled in the window. The first two edges are left to the transfer in progress when the reset started.
+  // sampled in the window. The first two edges are left to the transfer in progress when the reset started,
+  // which includes one sampled at the first edge with fab_rst_n low.
   always @(posedge fab_clk) begin
     bit in_reset;
     bit allowed;
     string expected;
+    // In reset when fab_rst_n was low at one of the three edges before
+    in_reset = fab_release_edges <= 2;
     fab_release_edges = fab_rst_n ? fab_release_edges + 1 : 0;
-    in_reset = fab_release_edges <= 3;
     fab_low_edges = fab_rst_n ? 0 : fab_low_edges + 1;
     fab_window_edges = in_reset ? fab_window_edges + 1 : 0;
 
