@@ -1,7 +1,7 @@
 Colorado-TXG design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and again after its first fixes, by working concrete cases through it. Each finding below has a failing case. It was fixed at its cause in the plan and the specification, without easing a requirement, unless the row gives the reason for no fix or says that it is still open. Findings R1 to R10 come from the first review and S1 to S5 from the second. Findings D1 to D7 come later, from the Murphi models, the testbench runs and the first placements of the design, and some of them are still open. Where a later fix replaced an earlier one, the row says so. The covering test is a run of the top-level testbench (named by its plusargs), a Murphi model, a directed test or a sign-off check.
+The plan was reviewed against the requirements before design work began, and again after its first fixes, by working concrete cases through it. Each finding below has a failing case. It was fixed at its cause in the plan and the specification, without easing a requirement, unless the row gives the reason for no fix or says that it is still open. Findings R1 to R10 come from the first review and S1 to S5 from the second. Findings D1 to D10 come later, from the Murphi models, the testbench runs and the first placements of the design, and some of them are still open. Findings T1 to T6 come from a review of the change to one-beat bursts (D9), by the same method on the requirements and the changed plan. Where a later fix replaced an earlier one, the row says so. The covering test is a run of the top-level testbench (named by its plusargs), a Murphi model, a directed test or a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +115,55 @@ The plan was reviewed against the requirements before design work began, and aga
    * - D6
      - The second write path misses edge 6. The pipeline model finds a half written late in a six-cycle trace, in which the drain holds bank 0 while both streams queue halves for it and two urgent halves with one deadline meet there. The staging unit bench writes halves late under bank conflicts, between 4 and about 1,500 halves in 20,000-cycle runs. Held to edge 6, the read buffer takes a beat only with at most two halves ahead, and the rate is 0.878 interleaved and 0.779 whole-burst against 0.9 (run 4).
      - serious
-     - Open. Both need a shorter write path, for example the next half's tag sent on the link a cycle ahead so that the lookup is done before capture, or two writes a cycle for each stream. Either is an architecture change for a later review. A write by edge 7 reached 0.933 but was not kept, because the pools are sized on edge 6.
+     - Open for edge 6. It needs a shorter write path, for example the next half's tag sent on the link a cycle ahead so that the lookup is done before capture, or two writes a cycle for each stream. A write by edge 7 reached 0.933 but was not kept, because the pools are sized on edge 6. The rate is met by one-beat bursts (D9).
      - ``model/txg_pipeline.m`` (``make model`` keeps it as a run that must fail), ``tests/unit/staging``, ``+test=workload``, ``+test=whole_burst``
    * - D7
      - Placed at SS with ideal clocks, the top misses timing on the read ports. Each port's ``rid`` and ``rvalid`` drive the registered ``rready`` and the buffers and request queues of the partitions whose links sit mid-die, 250 to 300 um away. The worst path, ``host_rid[7]`` to the host router's ``rready``, is 433 ps short.
      - serious
      - Open. Placement regions that keep each read port's logic at its own end of the spine are being tried. The latest trial reached -11.7 ps after global placement, but detailed placement did not complete, so there is no placed result yet.
      - Placement of ``txg_top`` at SS, signoff timing
+   * - D8
+     - An AHB-Lite transfer whose address phase is sampled at one of the first three ``fab_clk`` edges after ``fab_rst_n`` rises, while the slave is still held by the reset synchronizer, ends with a zero-wait OKAY and has no effect, so the master takes a lost write for a done one.
+     - serious
+     - The slave answers a transfer started while it is in reset with the two-cycle ERROR, and the interface gives the window (Colorado-TXG interface, Reset behaviour).
+     - ``+test=fab_reset``, ``+test=both_resets``, ``tests/unit/spine``
+   * - D9
+     - A memory that returns each burst whole in the order of the address handshakes gives 0.642 beats a cycle with bursts of two beats: every burst puts two beats of one partition in a row, and what one partition alone had queued returns as a run, which its half-beat link cannot take. The second beat's halves also arrive urgent and take the banks from the drain.
+     - serious
+     - Every beat is a burst of its own, round robin over the partitions (Colorado-TXG plan, Read buffers and the link): 1.000 beats a cycle on that memory and 0.999 on the interleaving one, at 40, 48 and 64 tags (run 23).
+     - ``+test=whole_burst`` (returns in issue order, fails below 0.9), ``+test=workload``, ``make tag-count``
+   * - D10
+     - ``PACKETS`` counts a packet when staging takes the drain's read of its last half, up to the whole output pipeline before its ``tlast`` beat is taken, so it reads 1 while ``tlast`` waits for ``tready``.
+     - moderate
+     - The count comes from a flop on the ``tlast`` handshake at the stream output.
+     - ``+test=registers``
+   * - T1
+     - With one burst for each beat, a read port needs an AR accepted in 90% of cycles at the goal rate. A host slave that holds ``arready`` low one cycle in eight caps every stream at 0.875, and a slave that takes an AR every other cycle at 0.5. Two-beat bursts needed 45%.
+     - serious
+     - No change to the design. Longer bursts need the shorter write path of D6 to keep the rate. The interface and the integration notes state the AR acceptance that the goal rate needs.
+     - Not covered. The rate runs accept an AR in every cycle, and ``+test=segments`` holds ``arready`` low in 10% of cycles without measuring the rate.
+   * - T2
+     - By Little's law the host port has 540 bursts outstanding at the goal rate and the device port 135, twice as many as with two-beat bursts. Two blocks behind one PCIe requester with 768 tags would hold the host rate near 0.64.
+     - serious
+     - No change to the design, for the reason of T1. The integration notes give the outstanding bursts for each port and block.
+     - Not covered. The testbench's memories take any number of outstanding bursts.
+   * - T3
+     - The plan said that the arbiter interleaves the partitions for every memory that AXI4 allows. A memory that releases its ready bursts in groups sorted by ID returns runs of four beats of one partition, and the port then takes 16 beats in 24 cycles.
+     - moderate
+     - The plan now claims the rate for the orders that it covers, and the interface states the order that keeps ``rready`` high (the partitions' beats in turn, at most two beats of one partition in a row). The half-beat link of each partition is the cause, as in D6.
+     - ``+test=workload``, ``+test=whole_burst``. Grouped returns are not run.
+   * - T4
+     - With only one partition reading, its bursts go out back to back, and a memory that returns them in issue order gives its link a run of beats. Run 23's trial of this case measured 0.944 beats a cycle for the lone port, with ``rready`` low in 14% of cycles.
+     - moderate
+     - The rate holds, so no change is kept. Holding each partition to one burst in two cycles took the lone port to 0.999, but a lone partition's host and device halves then met at its banks in the same cycles, its link credits ran out and ``rready`` stayed low for two cycles, which ``+test=backlog`` then failed on each of six seeds.
+     - Run 23's trial, outside the bench
+   * - T5
+     - The table of a read's life left out the wait of a held read in the spine queue behind the partition's previous read, about 35 cycles with eight beats each, which takes one or two more tags for each memory.
+     - minor
+     - The table gains the wait, and the spare tags and the pools' margin are computed again (Colorado-TXG plan, Tags and pools).
+     - ``make tag-count``
+   * - T6
+     - A core reset in mid-traffic clears the arbiter while about 540 host bursts are outstanding. If the memories went on returning them, a stale beat with a tag that was given out again would be taken as the new read's data.
+     - serious
+     - No change. The memories and the other peers of the read, descriptor and stream ports share ``core_rst_n`` (Colorado-TXG interface, Clocks and resets), so no burst from before the reset returns after it.
+     - ``+test=core_reset``, ``+test=both_resets``

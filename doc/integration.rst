@@ -99,7 +99,7 @@ Both clocks must run for the whole of a reset, because each reset is released on
 Read ports
 ----------
 
-Each partition has 40 tags, shared by its host and device reads, and each read also holds a staging slot of its source's pool. At the reset pool sizes the host port may therefore have up to 160 reads outstanding and the device port up to 96, and the two ports together never more than 160. A read goes out as up to four bursts of one or two beats under the same ID. The interconnect and memories must therefore accept 8-bit IDs and that many outstanding bursts. The rate that the block reaches depends on how the memory orders beats of different IDs. The workload run measures 0.878 beats a cycle with interleaved returns and 0.779 with whole-burst returns, both below the goal of 0.9. This is open, and the final figures are given with the sign-off status.
+Each partition has 40 tags, shared by its host and device reads, and each read also holds a staging slot of its source's pool. At the reset pool sizes the host port may therefore have up to 160 reads outstanding and the device port up to 96, and the two ports together never more than 160. A read goes out as up to eight one-beat bursts under the same ID, so the host port may have up to 1,280 bursts outstanding and the device port up to 768. At the goal rate of 0.9 beats a cycle, Little's law puts about 540 bursts outstanding on the host port and 135 on the device port of each block, so the chip's two blocks need about 1,080 outstanding host reads. The interconnect and memories must therefore accept 8-bit IDs and that many outstanding bursts, and each AR channel must take a burst in at least 90% of cycles. The rate is then the same whether a memory interleaves beats of different IDs or returns bursts in issue order: the workload run measures 0.999 beats a cycle and the whole-burst run, in issue order, 1.000, against the goal of 0.9 (run 23, RTL simulation).
 
 Scan
 ----

@@ -169,7 +169,7 @@ Each segment is read in reads of up to eight 64-byte beats. The first read start
 
 A beat with an error response is accepted like any other, and the packet that it belongs to is sent with ``tuser`` high on each of its beats, with bytes of undefined value in place of the failed data. An ID is outstanding from the cycle in which its read is given a tag, which comes before the read's first address handshake, until the read's slot is freed. An ID is outstanding only on the read port of its read, and a beat with it on the other port is stray. A beat whose ID is not outstanding, or that comes after the last beat of its read, is accepted, dropped and counted in ``STRAY_DATA`` (two for a beat), and no read is affected. A beat with the ID of a read whose address has not yet been sent breaks the AXI protocol, and it is taken as that read's data. A stray beat with an error response counts in ``READ_ERRORS`` as well, and marks no packet.
 
-The memory may hold ``rvalid`` low for any time, and may return a beat in the first cycle after ``rready`` rises. While the beats that a read port is offered go to the four partitions in turn (partition 0, 1, 2, 3, 0 and so on, by ``rid[7:6]``) and every stream is ready, the port takes a beat in every cycle: ``rready`` stays high from the fifth cycle of such a run to its end. Beats for one partition in consecutive cycles can make ``rready`` fall for a cycle.
+The memory may hold ``rvalid`` low for any time, and may return a beat in the first cycle after ``rready`` rises. While the beats that a read port is offered go to the four partitions in turn (partition 0, 1, 2, 3, 0 and so on, by ``rid[7:6]``) and every stream is ready, the port takes a beat in every cycle: ``rready`` stays high from the fifth cycle of such a run to its end. Beats for one partition in consecutive cycles can make ``rready`` fall for a cycle. The streams' goal rate of 0.9 beats a cycle needs each read port to accept an address in at least 90% of cycles, since every beat is a burst of its own, and a memory that returns the partitions' beats interleaved, in issue order or in any order that gives no partition more than two beats in a row.
 
 Transmit streams
 ----------------

@@ -6,7 +6,7 @@ Colorado-TXG is the transmit gather engine of the DPU's RDMA path. It takes gath
 Data flow
 ---------
 
-A descriptor enters the spine's ``desc_router``, which registers it at the port and queues it for the partition that its ``port`` field names. In the partition the ``splitter`` cuts each segment into reads and gives each read, in descriptor order, a tag and a 512-byte staging slot from the pool of its source. A read starts where the previous read of its segment ended and takes up to eight 64-byte beats, and it also ends at a 4 KB boundary. The partition sends the read to the spine's ``read_arbiter`` for its memory, which issues it as AXI bursts of one or two beats under the read's ID, ``{partition, tag}``.
+A descriptor enters the spine's ``desc_router``, which registers it at the port and queues it for the partition that its ``port`` field names. In the partition the ``splitter`` cuts each segment into reads and gives each read, in descriptor order, a tag and a 512-byte staging slot from the pool of its source. A read starts where the previous read of its segment ended and takes up to eight 64-byte beats, and it also ends at a 4 KB boundary. The partition sends the read to the spine's ``read_arbiter`` for its memory, which issues each of its beats as an AXI burst of its own under the read's ID, ``{partition, tag}``.
 
 Read data returns in any order of IDs. The spine's ``read_router`` writes each beat into the buffer of the partition that the ID names and sends it on as two 256-bit halves over a link that runs on credits. The partition captures each half into a store, looks up its tag in the next cycle to find the half's bank and word from the read's slot, and writes the half into the staging SRAMs when the bank arbitration grants it. When every read of a packet has been written and the packet is closed, the ``drain`` reads the packet back at one half a cycle, and the aligner packs its bytes into 32-byte beats for the stream. Slots and tags return to their free lists as the drain passes them.
 
@@ -44,7 +44,7 @@ Most of the spine is its read buffers, and each read router alone has 4,225 flop
    * - ``desc_router``
      - Registers each descriptor at the port, writes it into a two-entry queue for its port and pulses ``desc_credit`` when the partition takes it.
    * - ``read_arbiter`` (host, device)
-     - Holds two requests for each partition and issues them as bursts of at most two beats, round robin over the partitions for each burst. Returns a request credit when a request's last burst is issued.
+     - Holds two requests for each partition and issues each beat as a one-beat burst, round robin over the partitions. Returns a request credit when a request's last beat is issued.
    * - ``read_router`` (host, device)
      - Writes each R beat into its partition's ``read_buffer`` of two pairs of halves, sends the halves on link credits and drives ``rready`` from a flop.
    * - ``reg_file``
@@ -117,7 +117,9 @@ Each read router has a ``read_buffer`` of two pairs of halves for each partition
 
 A buffer can take a beat when at most ``WRITE_DEADLINE - 4`` = 2 halves would be ahead of it, counting this cycle's write and send and also next cycle's send, which is certain whenever the buffer is not empty and a credit is held. The limit comes from the write path. A beat taken with ``h`` halves ahead has its second half sent ``h + 1`` cycles after the handshake, captured a cycle later and written two edges after that, at edge ``h + 4``, so ``h`` is at most 2 for edge 6. Two halves ahead and the beat itself make the two pairs.
 
-The limit costs rate, because a beat is refused whenever its partition's buffer would hold more than two halves ahead of it. With only this cycle's send counted, the first write path reached 0.856 beats a cycle and 0.756 with whole-burst returns. With next cycle's send counted as well, the workload run measures 0.878 beats a cycle and the whole-burst run 0.779, against the 0.9 that each read port must carry (run 4). In those runs ``rready`` was low in 273 cycles of the host port's 2,500-cycle window and 280 of the device port's, spread evenly over the four buffers, and link credits, slots and request credits never stalled. The bench sends about 30% of beats to the same partition as the beat before, and each of those costs a cycle of ``rready``. With a third half allowed ahead (a write by edge 7) the rate was 0.933, but that breaks the bound. The rate is therefore open together with the bound, and the same shorter write path would fix both.
+A partition's link carries one half a cycle, which is half a beat, so beats for one partition in consecutive cycles fill its buffer and the limit then refuses a beat. Each read port must carry 0.9 beats a cycle, so the beats of the four partitions have to arrive interleaved. The arbiter sees to that for the memories that the goal is measured with. It issues every beat as a burst of its own, round robin over the partitions that have a read, so a memory that returns bursts in issue order gives the partitions' beats in turn, and a memory that interleaves IDs has no longer burst of one partition to return. A memory that gathers several beats of one ID before it returns them still makes runs of one partition, and the port then slows down (Colorado-TXG design review, T3). A new beat then rarely finds a half of its partition ahead of it, so its halves reach the partition with slack 5 and 4. They are not urgent on arrival, and the drain's reads go ahead of them at the banks (Staging slots and banks).
+
+In run 23 the workload run, whose memory interleaves beats of different IDs, measures 0.999 beats a cycle and the whole-burst run, whose memory returns each burst whole in issue order, 1.000, against 0.9, with ``rready`` low in 6 and 11 cycles of the host port's run. With bursts of up to two beats the whole-burst run gave 0.642 on the same memory. Every burst gave one partition two beats in a row, and the beats that one partition alone had queued came back as a run. The drain also lost about 9% of its reads to urgent writes, which held the interleaved rate at 0.878 (runs 4 and 23). One-beat bursts double the bursts on the AR channel, which must take one burst a cycle at the full rate, and the outstanding bursts that the memories must accept (Colorado-TXG integration notes).
 
 Staging slots and banks
 -----------------------
@@ -143,26 +145,29 @@ At 0.9 beats a cycle a port sends 28.8 bytes a cycle, which for the 512 B packet
    * - From the grant through the request register, spine queue and arbiter to the AR register
      - 4
      - 4
-   * - The other three bursts, at the partition's share of the port (one burst in 9 cycles)
-     - 27
-     - 27
+   * - Wait in the spine queue behind the partition's previous read, eight turns of the arbiter
+     - 35
+     - 35
+   * - The other seven beats, at the partition's share of the port (one beat in 4.4 cycles)
+     - 31
+     - 31
    * - Memory latency
      - 600
      - 150
-   * - Second beat of the last burst, and the write of its halves
+   * - The last beat, and the write of its halves
      - 7
      - 7
    * - Drain of 16 halves
      - 16
      - 16
    * - Life before any wait for the drain
-     - 654
-     - 204
+     - 693
+     - 243
    * - Busy tags and slots (0.028 a cycle times the life)
-     - 18.4
-     - 5.7
+     - 19.5
+     - 6.8
 
-That is about 24 busy tags. The remainder covers the wait of a complete packet for the drain, which is busy 90% of the time at the full rate. With 40 tags the spare 16 cover an average wait of about 280 cycles for each read, with 48 about 420 and with 64 about 710. The reset pools of 40 host and 24 device slots hold more than twice the busy host and device slots. The partition is built with 40 tags (Levels and units), and the workload runs measure the rate at that count.
+That is about 26 busy tags. The remainder covers the wait of a complete packet for the drain, which is busy 90% of the time at the full rate. With 40 tags the spare 14 cover an average wait of about 240 cycles for each read, with 48 about 390 and with 64 about 670. The reset pools of 40 host and 24 device slots hold about twice the busy host slots and more than three times the busy device slots. The partition is built with 40 tags (Levels and units), and the workload runs measure the rate at that count.
 
 The smallest pool
 ~~~~~~~~~~~~~~~~~
@@ -212,7 +217,7 @@ Credits
 
 Link credits are six for each partition and read port, one for each entry of the partition's store. A credit spent in cycle ``t`` is counted by the spine again at edge ``t+4`` at the earliest. The half is captured at edge ``t+1``, looked up and granted in cycle ``t+1``, drives the SRAM pins in cycle ``t+2`` and is written at edge ``t+3``, where its credit pulse leaves the partition. Four credits therefore keep the link at one half a cycle while no half waits, and the other two let it run on through two cycles in which halves wait for their banks.
 
-Request credits are two for each partition and read port. A request's round trip is four cycles when the arbiter is free (into the spine queue, out to the AR register with its credit pulse, back into the partition and on to the next request) and seven when it waits three turns for the other partitions. A partition that sends one-beat reads at its full share of the port (0.225 a cycle) then needs 0.225 times 7, about 1.6 credits. With 512 B reads the second credit holds the next read in the spine while the current read's four bursts go out.
+Request credits are two for each partition and read port. A request's round trip is four cycles when the arbiter is free (into the spine queue, out to the AR register with its credit pulse, back into the partition and on to the next request) and seven when it waits three turns for the other partitions. A partition that sends one-beat reads at its full share of the port (0.225 a cycle) then needs 0.225 times 7, about 1.6 credits. With 512 B reads the second credit holds the next read in the spine while the current read's eight bursts go out.
 
 Descriptor credits are two for each port. A descriptor sent in cycle ``t`` is registered at edge ``t+1`` and queued at ``t+2``, the partition takes it at ``t+3``, and the credit pulse follows from a flop, so the source can send on that credit again about five cycles after it first spent it. Two credits give a port two descriptors in about five cycles, well above the one in 18 cycles that the workload needs, and the spine's queue has one entry for each credit, so a descriptor sent on a credit always has room.
 
@@ -464,7 +469,7 @@ A fabric reset must last until the core side has finished with the held transfer
 Verification
 ------------
 
-A Python reference model computes, from the descriptors and memory contents, the byte stream of each send queue, and the testbench compares the streams against it. The testbench is self-checking, sees only the top's ports and is written from the specification by someone other than the RTL's author. Its memory models return reads after 600 (host) and 150 (device) cycles, interleaving beats of different IDs at random or, in one run, returning each burst whole. It runs at the built tag count of 40, since the sign-off bench does not override parameters, and the rate at 48 and 64 tags is not measured.
+A Python reference model computes, from the descriptors and memory contents, the byte stream of each send queue, and the testbench compares the streams against it. The testbench is self-checking, sees only the top's ports and is written from the specification by someone other than the RTL's author. Its memory models return reads after 600 (host) and 150 (device) cycles, interleaving beats of different IDs at random or, in one run, returning each burst whole in the order of the address handshakes. It runs at the built tag count of 40, since the sign-off bench does not override parameters. ``make tag-count`` runs the workload and whole-burst runs at 40, 48 and 64 tags.
 
 The protocol of reads, out-of-order data, credits and per-queue order is model-checked in Murphi at the smallest size at which requests collide (two queues, three tags, two slots in each pool). ``make model`` runs the models outside CI, including the runs that must fail.
 
@@ -480,7 +485,7 @@ The protocol of reads, out-of-order data, credits and per-queue order is model-c
    * - ``+test=workload``
      - 64-byte aligned 512 B packets, half from each memory, on all 32 queues of all four ports. Prints ``FIGURE beats_per_cycle``, the lowest stream's rate over a 2,500-cycle window that opens 1,200 cycles after the ports open, against the goal of 0.9, and gives the activity for power.
    * - ``+test=whole_burst``
-     - The same workload with each burst returned whole, against the same goal.
+     - The same workload with each burst returned whole, in the order of the address handshakes on its port, the first beat exactly at the memory's latency or straight after the burst before. The rate over a 6,000-cycle window after 3,000 cycles must reach 0.9, or the run fails.
    * - ``+test=segments``
      - Packets of up to four segments at odd addresses and lengths on many queues, including the 15-read packet with both pools at 15.
    * - ``+test=hold``
@@ -488,13 +493,13 @@ The protocol of reads, out-of-order data, credits and per-queue order is model-c
    * - ``+test=core_reset``
      - A core reset of the minimum length in mid-traffic, and an access on each port in the first cycle after it ends.
    * - ``+test=fab_reset``
-     - A fabric reset of the minimum length in each cycle of a register write, with traffic running. The write takes effect whole or not at all.
+     - A fabric reset of the minimum length in each cycle of a register write, with traffic running. The write takes effect whole or not at all. A write and a read sampled at each of the first four ``fab_clk`` edges after the release, each after a reset of its own: the two-cycle ERROR with no effect at edges 1 to 3, carried out at edge 4.
    * - ``+test=both_resets``
      - Both resets at their minimum lengths, alone and together, from a random start state.
    * - ``+test=errors``
      - Error responses, malformed descriptors (a queue change inside a packet among them) and stray read data, with their flags and counters.
    * - ``+test=registers``
-     - All registers, ``POOL_SIZE`` writes that must be refused (a pool below 15, a sum above 64, a busy port), and a ``FLAGS`` clear in the cycle that sets the flag. Then on every port each queue is enabled against every queue whose number differs from it in one bit, and the reverse, with two packets waiting on each disabled queue, and a disabled queue's list starts at the tag that an emptied queue still names as its last.
+     - All registers, ``POOL_SIZE`` writes that must be refused (a pool below 15, a sum above 64, a busy port), and a ``FLAGS`` clear in the cycle that sets the flag. Then on every port each queue is enabled against every queue whose number differs from it in one bit, and the reverse, with two packets waiting on each disabled queue, and a disabled queue's list starts at the tag that an emptied queue still names as its last. ``PACKETS`` is read while a packet's ``tlast`` beat waits for ``tready``, and again after it is taken.
    * - ``+test=alignment``
      - Segments at every 64-byte alignment and byte offset, and reads cut at 4 KB boundaries.
    * - ``+test=backlog``
@@ -521,12 +526,12 @@ The sign-off mutants that no run catches are of three kinds. Some change nothing
      - Result
    * - Rate, interleaved returns
      - at least 0.9 beats a cycle
-     - open, see Read buffers and the link
-     - 0.878 (run 4), open
-   * - Rate, whole-burst returns
+     - one-beat bursts, round robin (Read buffers and the link)
+     - 0.999 (run 23)
+   * - Rate, whole-burst returns in issue order
      - at least 0.9 beats a cycle
-     - open, see Read buffers and the link
-     - 0.779 (run 4), open
+     - one-beat bursts, round robin (Read buffers and the link)
+     - 1.000 (run 23)
    * - Read data written after the R handshake
      - by edge 6
      - 3 (half 0), 4 (half 1) with no waits
