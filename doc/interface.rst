@@ -52,7 +52,7 @@ While the core reset is asserted, and until the core logic has left reset:
 - ``host_rready`` and ``dev_rready`` are low,
 - ``host_arvalid``, ``dev_arvalid``, ``tx*_tvalid`` and every ``desc_credit`` bit are low.
 
-While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY as long as no transfer is started, which is the case for a master reset by the same ``fab_rst_n``, since it drives IDLE. A transfer whose address phase is sampled while the slave is in reset, including the first three ``fab_clk`` edges after ``fab_rst_n`` rises, ends with the two-cycle ERROR response and has no effect. A transfer sampled at the fourth edge or later is carried out.
+While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY as long as no transfer is started, which is the case for a master reset by the same ``fab_rst_n``, since it drives IDLE. A transfer whose address phase is sampled while the slave is in reset, including the first three ``fab_clk`` edges after ``fab_rst_n`` rises, ends with the two-cycle ERROR response and has no effect. A transfer sampled at the fourth edge or later is taken as usual.
 
 ``desc_ready``, ``host_rready`` and ``dev_rready`` rise between the 4th and the 16th ``core_clk`` rising edge after ``core_rst_n`` rises. The descriptor source then holds two credits for each port.
 
