@@ -64,7 +64,42 @@ Other changes
 
 The spine unit bench had kept the read buffer's rule from before run 4 (room only with at most two halves after this cycle's send) and failed on every seed, outside CI. It now counts next cycle's send, expects one-beat bursts and the ERROR of a transfer started during a fabric reset, and passes on its three seeds. The clock report counted as hold buffers only cells named by ``repair_timing`` (``holdN``), which left out the ECO's hold repair cells (``hold_fix_R_N``, ``HB2xp67``); run 18's partition had 7,408 of them. The rule now counts either name or a hold buffer master, and ``make clock-report-hold-rule`` fails a rule of ``holdN`` alone on the four cases that it misses.
 
+Layout
+------
+
+The partition was built again from synthesis with ``make part-final part-views``, from an empty build folder, at the thread counts that the scripts set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 63 s
+     - 39,700 cells (run 7: 39,910)
+   * - floorplan, grid, scan flops, placement, chains, repair
+     - 10 s, 43 s, 6 s, 274 s, 5 s, 27 s
+     -
+   * - tree
+     - 68 s
+     -
+   * - global route and repair
+     - 154 s
+     - no overflow (27.1% of the resource, 570,721 um); setup -17.42 ps and hold -12.99 ps before repair, +21.17 ps and +14.37 ps after
+   * - detailed route
+     - 4,302 s on 8 threads
+     - no marker
+   * - first ECO round, on the detailed route's parasitics
+     - 534 s, its route 3,519 s on 12 threads
+     - setup -2.44 ps and hold -46.37 ps before it; 35 clock leaves split, 9,044 cells new or changed, 8,936 of them hold cells in six rounds (run 18: 6,689); route with no marker
+   * - second ECO round, on the first round's parasitics
+     - 117 s, its route still running
+     - setup -68.62 ps and hold -26.56 ps before it (run 18: -6.20 ps and -16.08 ps), +11.83 ps after sizing in the session; 621 hold cells, 643 cells new or changed. The route began at 26,345 markers and came down slowly, 1,044 after eight iterations and 244 after fourteen (run 18's second route ended with none in 2,857 s).
+
+The first round needed a third more hold cells than run 18's, and the second round started from a setup miss ten times larger; neither is traced here. Their share of the cell area is for the clock report to measure once the top is built.
+
 Not run here
 ------------
 
-The clock report's hold buffer share has not been measured on a layout of this RTL. The top's layout, its sign-off, flat timing, the clock report and the scan shift simulation of this RTL are still to run.
+The partition's second ECO route was still running when this record was written, so its final stage, views and sign-off are still to run, and so are the top's layout, its sign-off, flat timing, the clock report (with the hold buffer share) and the scan shift simulations.

@@ -358,5 +358,25 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 router markers; DRC 0
      - 8,475
      - "the long clock wire ahead of the late leaves under the tree's rule"
+   * - 23
+     - RTL: port defects mended, one-beat bursts; bench rates 0.999 interleaved and 1.000 whole-burst in issue order
+     - RTL simulation (bench, mutants, coverage, tag counts)
+     -
+     -
+     -
+     -
+     -
+     -
+     - "port defects, one-beat bursts and the rebuild"
+   * - 23
+     - ``txg_part`` of run 23's RTL, from synthesis
+     - first ECO round routed, second round placed; its route still running
+     - +11.83 (second round's session, SS, before its route)
+     -
+     - -26.56 before the second round
+     - 0
+     - 0 markers after the first round's route
+     -
+     - "port defects, one-beat bursts and the rebuild"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
