@@ -370,7 +370,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - "port defects, one-beat bursts and the rebuild"
    * - 23
      - ``txg_part`` of run 23's RTL, from synthesis
-     - first ECO round routed, second round placed; its route still running
+     - first ECO round routed, second round placed; its route stopped at 209 markers, not converging
      - +11.83 (second round's session, SS, before its route)
      -
      - -26.56 before the second round
