@@ -94,8 +94,8 @@ The partition was built again from synthesis with ``make part-final part-views``
      - 534 s, its route 3,519 s on 12 threads
      - setup -2.44 ps and hold -46.37 ps before it; 35 clock leaves split, 9,044 cells new or changed, 8,936 of them hold cells in six rounds (run 18: 6,689); route with no marker
    * - second ECO round, on the first round's parasitics
-     - 117 s, its route stopped after 6,130 s on 12 threads
-     - setup -68.62 ps and hold -26.56 ps before it (run 18: -6.20 ps and -16.08 ps), +11.83 ps after sizing in the session; 621 hold cells, 643 cells new or changed. The route began at 26,345 markers and came down slowly, 1,044 after eight iterations, 244 after fourteen and 209 after sixteen, so it was stopped (run 18's second route ended with none in 2,857 s). Its placed database (``eco2_placed.odb``) is kept.
+     - 117 s, its route stopped after about 6,150 s on 12 threads
+     - setup -68.62 ps and hold -26.56 ps before it (run 18: -6.20 ps and -16.08 ps), +11.83 ps after sizing in the session; 621 hold cells, 643 cells new or changed. The route began at 26,345 markers and came down slowly, 1,044 after eight iterations, 244 after fourteen and 209 after seventeen, so it was stopped (run 18's second route ended with none in 2,857 s). Its placed database (``eco2_placed.odb``) is kept.
 
 The first round needed a third more hold cells than run 18's, and the second round started from a setup miss ten times larger. Where the second route's last markers lie, and why the route did not converge, is not traced here: the router writes its marker report only at its end. The hold cells' share of the cell area is for the clock report to measure once the top is built.
 

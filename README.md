@@ -67,7 +67,7 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of run 23's RTL is not finished. The partition is rebuilt from synthesis through its first ECO round's route and its second round's session; the second round's route did not converge (209 markers after sixteen iterations) and was stopped (record "Run 23"); the top waits for the partition's views and then runs through its five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share counted again) and the scan shift simulations (record "Run 23"). Until then every layout figure in the table is of the RTL before run 23. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of run 23's RTL is not finished. The partition is rebuilt from synthesis through its first ECO round's route and its second round's session; the second round's route did not converge (209 markers after seventeen iterations) and was stopped (record "Run 23"); the top waits for the partition's views and then runs through its five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share counted again) and the scan shift simulations (record "Run 23"). Until then every layout figure in the table is of the RTL before run 23. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
