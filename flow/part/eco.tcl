@@ -1,6 +1,7 @@
-# txg_part timing ECO on the routed database, first part: clock leaves split
-# where their pins' slew is high, then slew, setup at SS and hold at SS and FF
-# repaired on extracted parasitics, hold with delay cells at the load pins.
+# txg_part timing ECO on the routed database, first part: slew, setup at SS
+# and hold at SS and FF repaired on extracted parasitics, hold with delay
+# cells at the load pins, then clock leaves split where their pins' slew is
+# high.
 # Only the new and changed cells move, and only their nets lose their wires
 # and get a new global route; flow/part/eco_route.tcl routes them in detail.
 # The flow's other stages repair at SS alone, where hold is easiest. A round
@@ -48,21 +49,6 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 set before_eco [cell_snapshot $block]
 
-# Clock leaves whose register pins see more than 55 ps of slew at SS (the
-# sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here), and
-# branch nets whose wire takes more than 30 ps to a sink, are split by place
-# (flow/common/clock_split.tcl). Only the first round (from the detailed
-# route) splits: a later round's hold repair would read a split net's
-# clock on an estimated wire, and its route then moved one tag's read clock
-# by 70 ps (run 14's second-round trial, hold -73.5 ps at SS).
-if {$from eq "detail_route"} {
-  set splits [split_clock_nets 55 30 build/part/reports/${round}_clock_split.txt]
-  puts "ECO: $splits clock leaves split"
-} else {
-  puts "ECO: no clock leaf split in a round after the first"
-}
-global_connect
-
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net's extracted wire; new nets would have none.
 repair_design
@@ -75,6 +61,22 @@ report_eco_timing "after slew and setup repair" a
 # slack: a scan hop, or a staging entry's tag flop behind its input port's
 # hold cells. Each hold cell stands at its pin, so it drives no wire.
 fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/${round}_hold_fix.txt
+# Clock leaves whose register pins see more than 55 ps of slew at SS (the
+# sign-off limit is 60 ps at TT, which reads 5 to 10% below SS here), and
+# branch nets whose wire takes more than 30 ps to a sink, are split by place
+# (flow/common/clock_split.tcl). Only the first round (from the detailed
+# route) splits, and only after the repairs above: a split net has no
+# extracted wire in this session, so its sinks' clock reads early (the
+# tag-table read clocks by 26 ps at SS, run 23), and a hold repair after it
+# puts in thousands of cells that the route doesn't need. The next round
+# repairs what the split changes, on its extracted wires.
+if {$from eq "detail_route"} {
+  set splits [split_clock_nets 55 30 build/part/reports/${round}_clock_split.txt]
+  puts "ECO: $splits clock leaves split"
+} else {
+  puts "ECO: no clock leaf split in a round after the first"
+}
+global_connect
 puts "ECO: [llength [changed_cells $block $before_eco]] cells new or changed,\
   [legalize_changed_cells $block $before_eco] others locked while they were legalized"
 check_placement -verbose
