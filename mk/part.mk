@@ -19,7 +19,7 @@ part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-final part-views
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-eco3 part-final part-views
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/scan_swap.odb
@@ -29,6 +29,7 @@ part-cts: $(PART_BUILD)/cts.odb
 part-route: $(PART_BUILD)/detail_route.odb
 part-eco: $(PART_BUILD)/eco.odb
 part-eco2: $(PART_BUILD)/eco2.odb
+part-eco3: $(PART_BUILD)/eco3.odb
 part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
@@ -121,11 +122,25 @@ $(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl flo
 $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PART_SUMS)/slew_swap.sum
 	$(call part_openroad,flow/part/slew_swap.tcl,$(PART_BUILD)/eco2_slew.log,SLEW_FROM=eco2)
 
-# Filler, final database, netlist and parasitics, from the second ECO round's
-# route with its slew swaps or, with PART_FINAL_FROM=detail_route, eco or
-# eco2, from that stage. The choice is kept in a file of its own, so that a
-# change of it reruns the stage.
-PART_FINAL_FROM ?= eco2_slew
+# A third round on the slew swaps' parasitics (eco3): the same session as the
+# others, for the few slew, setup and hold misses that the second round's
+# route leaves, then the route of every net along the kept guides, after the
+# nets at the second route's markers get a new global route
+# (flow/part/eco_marker_route.tcl)
+$(PART_BUILD)/eco2_slew.spef: $(PART_BUILD)/eco2_slew.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2_slew.log,EXTRACT_FROM=eco2_slew)
+$(PART_BUILD)/eco3_placed.odb: $(PART_BUILD)/eco2_slew.odb $(PART_BUILD)/eco2_slew.spef $(PART_SUMS)/eco.sum
+	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco3.log,ECO_FROM=eco2_slew ECO_NAME=eco3)
+$(eval $(call content_sum,$(PART_SUMS)/eco_marker_route.sum,flow/part/eco_marker_route.tcl flow/common/eco_route.tcl flow/common/reroute.tcl \
+  flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
+$(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_marker_route.sum
+	$(call part_openroad,flow/part/eco_marker_route.tcl,$(PART_BUILD)/eco3_route.log,ECO_NAME=eco3 ECO_MARKERS=$(PART_BUILD)/reports/eco2_route_drc.rpt)
+
+# Filler, final database, netlist and parasitics, from the third ECO round's
+# route or, with PART_FINAL_FROM=detail_route, eco, eco2 or eco2_slew, from
+# that stage. The choice is kept in a file of its own, so that a change of it
+# reruns the stage.
+PART_FINAL_FROM ?= eco3
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))
