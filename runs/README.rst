@@ -378,5 +378,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0 markers after the first round's route
      -
      - "port defects, one-beat bursts and the rebuild"
+   * - 24
+     - ``txg_part`` of run 23's RTL: ECO rounds repair before the clock split; a third round
+     - three ECO rounds routed, final, views, whole sign-off (FAIL: routing, slew)
+     - +14.7 (sign-off)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 1 marker (M2 spacing at an SRAM's edge)
+     - 7,710
+     - "the partition's ECO rounds on their own parasitics"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 18, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 24, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
