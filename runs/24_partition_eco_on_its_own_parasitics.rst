@@ -86,7 +86,7 @@ The top
 
 The top was started from synthesis on the second round's views while the third round ran: global route with no overflow (18.7% of the resource, 1,028,824 um), setup -10.46 ps and hold -11.60 ps before repair, -1.31 ps and +5.62 ps after. Its detailed route ran beside the third round's first route, and with the two routers at 23 GB each the machine had 2 GB left, so the top's route was stopped after ten minutes. The third round changed all three partition views, so the top was started again from synthesis on them.
 
-On the third round's views (``make top-global-route``): synthesis, floorplan, placement 554 s, tree 467 s (setup -102.98 ps and hold -51.59 ps at the tree stage's report, before its repair), global route 764 s with no overflow (19.1% of the resource, 1,015,807 um), setup -13.31 ps and hold -13.48 ps before repair, -3.85 ps (4 endpoints, TNS -8.25 ps) and +6.76 ps after. The top's detailed route starts from there.
+On the third round's views (``make top-global-route``): synthesis, floorplan, placement 554 s, tree 467 s (setup -102.98 ps and hold -51.59 ps at the tree stage's report, before its repair), global route 764 s with no overflow (18.46% of the resource, 1,015,807 um), setup -13.31 ps and hold -13.48 ps before repair, -3.85 ps (4 endpoints, TNS -8.25 ps) and +6.76 ps after. The top's detailed route starts from there.
 
 Not run here
 ------------
