@@ -52,7 +52,7 @@ While the core reset is asserted, and until the core logic has left reset:
 - ``host_rready`` and ``dev_rready`` are low,
 - ``host_arvalid``, ``dev_arvalid``, ``tx*_tvalid`` and every ``desc_credit`` bit are low.
 
-While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY as long as no transfer is started, which is the case for a master reset by the same ``fab_rst_n``, since it drives IDLE. A transfer whose address phase is sampled while the slave is in reset, including the first three ``fab_clk`` edges after ``fab_rst_n`` rises, ends with the two-cycle ERROR response and has no effect. A transfer sampled at the fourth edge or later is taken as usual.
+While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high, and ``ahb_hresp`` is OKAY as long as no transfer is started, which is the case for a master reset by the same ``fab_rst_n``, since it drives IDLE. An ERROR response whose first cycle is under way when the slave enters reset completes its second cycle, so ``ahb_hresp`` is OKAY from the third ``fab_clk`` edge after ``fab_rst_n`` falls. A transfer whose address phase is sampled while the slave is in reset, including the first three ``fab_clk`` edges after ``fab_rst_n`` rises, ends with the two-cycle ERROR response and has no effect. A transfer sampled at the fourth edge or later is taken as usual.
 
 ``desc_ready``, ``host_rready`` and ``dev_rready`` rise between the 4th and the 16th ``core_clk`` rising edge after ``core_rst_n`` rises. The descriptor source then holds two credits for each port.
 
@@ -243,7 +243,7 @@ AHB-Lite register port
      - out
      - Read data, valid in the cycle in which ``hreadyout`` is high at the end of a read.
 
-A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. A transfer taken within five ``fab_clk`` cycles after ``core_rst_n`` rises may still end with ERROR, with no effect, and a later one is carried out. A transfer that the core logic has already carried out when the core reset starts may still end with OKAY, and the reset then clears what it wrote. After a fabric reset, a transfer whose address phase is sampled at one of the first three ``fab_clk`` edges after ``fab_rst_n`` rises ends with the two-cycle ERROR response and has no effect, and one sampled at the fourth edge or later is carried out (Reset behaviour). An address with no register reads as zero and ignores writes, with an OKAY response.
+A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are high. Each transfer is carried to the core logic and back, so it takes several ``fab_clk`` cycles (about six) with ``hreadyout`` low. Transfers are done in order, one at a time. While the core logic is in reset, or when it enters reset during the transfer, the transfer ends with an ERROR response and has no effect. A transfer taken within five ``fab_clk`` cycles after ``core_rst_n`` rises may still end with ERROR, with no effect, and a later one is carried out. A transfer that the core logic has already carried out when the core reset starts may still end with OKAY, and the reset then clears what it wrote. A transfer sampled during or just after a fabric reset is answered as Reset behaviour states. An address with no register reads as zero and ignores writes, with an OKAY response.
 
 Registers
 ~~~~~~~~~

@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. Run 23 mended three defects that the testbench found at the ports (an AHB-Lite transfer right after a fabric reset answered OKAY and dropped, the stream rate with a memory that returns bursts in issue order, and `PACKETS` counting a packet before its `tlast` beat was taken), and the read arbiters now issue every beat as a burst of its own. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition of this RTL is laid out again with three ECO rounds (run 24), and its whole sign-off ends `SIGNOFF FAIL txg_part`, failed on routing (one M2 spacing marker beside an SRAM) and on slew (8 pins up to 346.6 ps against 320 ps at SS); every other check passes, timing among them (setup +14.7 ps, hold +1.1 ps). The top of this RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before run 23: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top`, open only on the stream rate that run 23 has since met at RTL (run 22), and flat timing and the clock report passed, but the clock report's hold-buffer share (3.58%) had left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF FAIL txg_part` (run 24), failed on routing (one M2 spacing marker beside an SRAM) and on slew (8 pins up to 346.6 ps against 320 ps at SS); every other check passes, timing among them (setup +14.7 ps, hold +1.1 ps). The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
