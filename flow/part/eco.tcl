@@ -53,7 +53,13 @@ set before_eco [cell_snapshot $block]
 # net's extracted wire; new nets would have none.
 repair_design
 file delete build/part/reports/${round}_slew_sizing.txt
-size_slew_drivers -report build/part/reports/${round}_slew_sizing.txt
+# Drivers are sized against 300 ps, 20 ps inside the 320 ps limit at SS,
+# since the route after the round moves the wires, and in as many rounds as
+# it takes a driver to its largest drive and then a buffer at its far pins:
+# run 24's third round sized 8 drivers in its three rounds, and the route
+# after it left 8 pins at up to 346.6 ps behind drivers at their largest size.
+set_max_transition 300 [current_design]
+size_slew_drivers -rounds 8 -report build/part/reports/${round}_slew_sizing.txt
 # Pin swaps are left out: they change a cell's nets without changing the cell.
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 report_eco_timing "after slew and setup repair" a

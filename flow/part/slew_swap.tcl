@@ -33,8 +33,10 @@ swap_setup_paths $setup_report 8.0
 close $setup_report
 
 # A flavour keeps the cell's footprint and pins, so every wire stays as
-# routed. Run 15's second ECO round left one BUFx10 on the write data bus
+# routed. Drivers are swapped against 300 ps, as the ECO rounds size them
+# (flow/part/eco.tcl), 20 ps inside the limit at SS. Run 15's second ECO round left one BUFx10 on the write data bus
 # 0.9 ps over the limit at FF, on 3 of its 69 loads.
+set_max_transition 300 [current_design]
 set report [open build/part/reports/${from}_slew_swap.txt w]
 for {set round 1} {$round <= 3} {incr round} {
   set listing build/part/reports/${from}_slew_violators.txt
