@@ -57,7 +57,8 @@ $(eval $(call part_stage,floorplan,floorplan,$(PART_BUILD)/synth.v,flow/part/pin
 $(eval $(call part_stage,pdn,pdn,$(PART_BUILD)/floorplan.odb,$(FLOW_COMMON)))
 $(eval $(call part_stage,scan_swap,scan_swap,$(PART_BUILD)/pdn.odb,$(FLOW_COMMON)))
 $(eval $(call part_stage,place,global_place,$(PART_BUILD)/scan_swap.odb,$(PART_PLACE_SOURCES)))
-$(eval $(call part_stage,scan_stitch,stitch,$(PART_BUILD)/global_place.odb,$(PART_SETTINGS) $(FLOW_COMMON)))
+$(eval $(call part_stage,scan_stitch,stitch,$(PART_BUILD)/global_place.odb,flow/common/scan_nets.tcl $(PART_SETTINGS) \
+  $(FLOW_COMMON)))
 $(eval $(call part_stage,resize,place,$(PART_BUILD)/stitch.odb,$(PART_PLACE_SOURCES)))
 $(eval $(call part_stage,cts,cts,$(PART_BUILD)/place.odb,flow/part/clock_arrivals.tcl $(PART_PLACE_SOURCES)))
 $(eval $(call part_stage,global_route,global_route,$(PART_BUILD)/cts.odb,$(PART_PLACE_SOURCES)))
@@ -126,15 +127,13 @@ $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PA
 # others, for the few slew, setup and hold misses that the second round's
 # route leaves, then the route of every net along the kept guides, after the
 # nets at the second route's markers get a new global route
-# (flow/part/eco_marker_route.tcl)
+# (flow/part/eco_route.tcl with ECO_MARKERS)
 $(PART_BUILD)/eco2_slew.spef: $(PART_BUILD)/eco2_slew.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2_slew.log,EXTRACT_FROM=eco2_slew)
 $(PART_BUILD)/eco3_placed.odb: $(PART_BUILD)/eco2_slew.odb $(PART_BUILD)/eco2_slew.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco3.log,ECO_FROM=eco2_slew ECO_NAME=eco3)
-$(eval $(call content_sum,$(PART_SUMS)/eco_marker_route.sum,flow/part/eco_marker_route.tcl flow/common/eco_route.tcl flow/common/reroute.tcl \
-  flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
-$(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_marker_route.sum
-	$(call part_openroad,flow/part/eco_marker_route.tcl,$(PART_BUILD)/eco3_route.log,ECO_NAME=eco3 ECO_MARKERS=$(PART_BUILD)/reports/eco2_route_drc.rpt)
+$(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_route.sum
+	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco3_route.log,ECO_NAME=eco3 ECO_MARKERS=$(PART_BUILD)/reports/eco2_route_drc.rpt)
 
 # Filler, final database, netlist and parasitics, from the third ECO round's
 # route or, with PART_FINAL_FROM=detail_route, eco, eco2 or eco2_slew, from

@@ -129,7 +129,7 @@ $(eval $(call top_openroad_stage,floorplan,$(TOP_BUILD)/synth/txg_top.v,flow/top
 $(eval $(call top_openroad_stage,scan_swap,$(TOP_BUILD)/floorplan/txg_top.odb,))
 $(eval $(call top_openroad_stage,global_place,$(TOP_BUILD)/scan_swap/txg_top.odb,flow/top/pins.tcl \
   flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
-$(eval $(call top_openroad_stage,scan_stitch,$(TOP_BUILD)/global_place/txg_top.odb,))
+$(eval $(call top_openroad_stage,scan_stitch,$(TOP_BUILD)/global_place/txg_top.odb,flow/common/scan_nets.tcl))
 $(eval $(call top_openroad_stage,place,$(TOP_BUILD)/scan_stitch/txg_top.odb,flow/top/fences.tcl \
   flow/top/partition_latency.tcl $(TOP_REPORT) $(TOP_SDC)))
 $(eval $(call top_openroad_stage,cts,$(TOP_BUILD)/place/txg_top.odb,flow/top/corners.tcl flow/top/fences.tcl \

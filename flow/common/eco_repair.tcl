@@ -12,6 +12,19 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
+# The centre of a set of timer pins, in microns, as insert_buffer's location
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+
 # The resizer's hold repair puts its delay cell where one cell serves many
 # endpoints, so the cell then drives the old net's wire, which has no
 # parasitics in an ECO. The weak hold cells (HBnxp67) read fast there and
@@ -203,16 +216,7 @@ proc size_slew_drivers {args} {
         incr resized
       } elseif {[dict exists $over $name]} {
         set pins [lsort -unique [dict get $over $name]]
-        set sum_x 0
-        set sum_y 0
-        foreach pin $pins {
-          lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
-          incr sum_x $x
-          incr sum_y $y
-        }
-        set count [llength $pins]
-        insert_buffer -buffer_cell $option(-split_cell) -load_pins $pins \
-          -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        insert_buffer -buffer_cell $option(-split_cell) -load_pins $pins -location [pins_centre $pins] \
           -buffer_name slew_split_$split -net_name slew_split_${split}_net
         incr split
         incr inserted

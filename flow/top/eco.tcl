@@ -507,17 +507,9 @@ if {$from ne "detail_route"} {
   }
   set far_buffers 0
   dict for {net_name pins} $far_registers {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set count [llength $pins]
     set name far_clock_buffer_$far_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location [pins_centre $pins] \
       -buffer_name $name -net_name ${name}_net
     [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     puts $moved_report "$net_name: $count registers behind a clock buffer of their own ($name)"
@@ -615,17 +607,12 @@ puts $clock_report [format "%d port registers, mean clock arrival %.1f ps at SS"
 # 25 ps by which its earliest register leads the mean by more than 15 ps.
 set delayed 0
 dict for {net_name pins} $early_by_net {
-  set sum_x 0
-  set sum_y 0
   set earliest $mean
   foreach pin $pins {
-    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
-    incr sum_x $x
-    incr sum_y $y
     set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
   }
   set count [llength $pins]
-  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  set location [pins_centre $pins]
   set stages [expr {max(1, int(round(($mean - $earliest - 15.0) / 25.0)))}]
   set loads $pins
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -696,19 +683,13 @@ if {$round ni {eco eco2}} {
     [llength $leaves] $wire_delay]
   if {[llength $leaves] >= 4 && $wire_delay > 30.0 && $latest_arrival > $mean + 40.0} {
     set before [dict create]
-    set sum_x 0
-    set sum_y 0
     set pins {}
     foreach leaf $leaves {
       dict set before [$leaf getName] [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
-      lassign [iterm_xy [$leaf findITerm A]] x y
-      incr sum_x $x
-      incr sum_y $y
       lappend pins [get_pins [$leaf getName]/A]
     }
     set count [llength $leaves]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [pins_centre $pins] \
       -buffer_name late_leaves_drive -net_name late_leaves_drive_net
     [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     sta::find_timing -full_update

@@ -1,5 +1,6 @@
 # txg_top spine scan chains, stitched by location after global placement
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan_nets.tcl
 set_thread_count 4
 
 set build_dir $::env(TOP_BUILD)
@@ -85,47 +86,6 @@ foreach name [dict keys $flops] {
 # back on odd ones); the groups follow one another from south to north by
 # their first flop, and the order is cut into equal chains.
 set strip [expr {round(5.4 * $dbu)}]
-proc drives_port {inst} {
-  set net [[$inst findITerm QN] getNet]
-  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
-}
-
-proc output_net {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    [$inst findITerm QN] connect $net
-  }
-  return $net
-}
-
-# The RTL ties each spine scan output low through a buffer. Once the port
-# leaves that net, the buffer and then the tie cell drive nothing and go.
-proc remove_undriven {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set loads 0
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "NULL"} {
-      return
-    }
-    set next NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set next [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
 
 set report [open $build_dir/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %6s  %-60s %s" chain clock flops first last]

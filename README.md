@@ -75,6 +75,5 @@ The full list, with figures, is `signoff/pending`. In short:
 - Sign-off's routing item holds ruled clock nets to the LEF's spacing, not to their rule's, as it notes. In run 22 the long clock wire under the tree's rule kept 52% of its capacitance coupled, against the model's 33%, because long data wires ran two tracks off on both sides (record "Run 22").
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,700 and 29,093 in run 23), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
-- Eight lines that compute the centre of a set of pins repeat between `flow/top/eco.tcl` and `flow/common/eco_repair.tcl`. The eight opening lines of `flow/part/eco_marker_route.tcl` (sources, thread count, database and layers) repeat those of `flow/part/eco_route.tcl`; merging them would change the sums of the built partition's first two ECO routes and rebuild them.
 - The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Whether that inflates the top's hold cells has not been traced.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
