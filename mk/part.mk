@@ -19,7 +19,7 @@ part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-eco3 part-final part-views
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-eco3 part-eco4 part-final part-views
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/scan_swap.odb
@@ -30,6 +30,7 @@ part-route: $(PART_BUILD)/detail_route.odb
 part-eco: $(PART_BUILD)/eco.odb
 part-eco2: $(PART_BUILD)/eco2.odb
 part-eco3: $(PART_BUILD)/eco3.odb
+part-eco4: $(PART_BUILD)/eco4.odb
 part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
@@ -135,11 +136,24 @@ $(PART_BUILD)/eco3_placed.odb: $(PART_BUILD)/eco2_slew.odb $(PART_BUILD)/eco2_sl
 $(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco3_route.log,ECO_NAME=eco3 ECO_MARKERS=$(PART_BUILD)/reports/eco2_route_drc.rpt)
 
-# Filler, final database, netlist and parasitics, from the third ECO round's
-# route or, with PART_FINAL_FROM=detail_route, eco, eco2 or eco2_slew, from
-# that stage. The choice is kept in a file of its own, so that a change of it
+# A fourth round (eco4) on the third round's route and extraction: the port
+# registers' late clock cells to SLVT and a buffer at the far pins of nets
+# over 300 ps, then setup sizing and hold cells (flow/part/eco_fix.tcl), and
+# the route of every net along the kept guides
+$(PART_BUILD)/eco3.spef: $(PART_BUILD)/eco3.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco3.log,EXTRACT_FROM=eco3)
+$(eval $(call content_sum,$(PART_SUMS)/eco_fix.sum,flow/part/eco_fix.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
+  $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
+$(PART_BUILD)/eco4_placed.odb: $(PART_BUILD)/eco3.odb $(PART_BUILD)/eco3.spef $(PART_SUMS)/eco_fix.sum
+	$(call part_openroad,flow/part/eco_fix.tcl,$(PART_BUILD)/eco4.log)
+$(PART_BUILD)/eco4.odb: $(PART_BUILD)/eco4_placed.odb $(PART_SUMS)/eco_route.sum
+	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco4_route.log,ECO_NAME=eco4)
+
+# Filler, final database, netlist and parasitics, from the fourth ECO round's
+# route or, with PART_FINAL_FROM=detail_route, eco, eco2, eco2_slew or eco3,
+# from that stage. The choice is kept in a file of its own, so that a change of it
 # reruns the stage.
-PART_FINAL_FROM ?= eco3
+PART_FINAL_FROM ?= eco4
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))
