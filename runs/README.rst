@@ -388,5 +388,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 1 marker (M2 spacing at an SRAM's edge)
      - 7,710
      - "the partition's ECO rounds on their own parasitics"
+   * - 25
+     - ``txg_part`` of run 23's RTL, built again: routing rings around the SRAMs, slew sized against 300 ps; a fourth round for late port registers' clock cells and wire-bound slew
+     - four ECO rounds routed, final, views, whole sign-off (FAIL: slew)
+     - +1.19 (sign-off)
+     - 0
+     - +1.15 (sign-off)
+     - 0
+     - 0
+     - 7,854
+     - "the partition built again, with routing rings around the SRAMs and slew sized with margin"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 24, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 25, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).

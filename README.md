@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF FAIL txg_part` (run 24), failed on routing (one M2 spacing marker beside an SRAM) and on slew (8 pins up to 346.6 ps against 320 ps at SS); every other check passes, timing among them (setup +14.7 ps, hold +1.1 ps). The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF FAIL txg_part` (run 25), failed on slew alone (42 pins up to 333.5 ps at FF and 37 up to 325.0 ps at SS, against 320 ps); every other check passes, routing, clocks and timing among them (setup +1.19 ps, hold +1.15 ps). The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -18,7 +18,7 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Stream rate, each burst returned whole in issue order | 0.9 beats a cycle | 1.000 (pass) | bench `+test=whole_burst`, run 23 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.999 interleaved and 1.000 whole-burst at each count (pass) | `make tag-count`, run 23 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 159 of every 1000 halves later, the worst at edge 12 (miss) | `make read-path`, runs 2, 4 and 23 |
-| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | run 24's layout of the new RTL (three ECO rounds): sign-off's worst setup +14.7 ps, worst hold +1.1 ps (pass; the whole run fails on routing and slew); on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15, 18 and 24 |
+| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | run 25's layout of the current RTL (four ECO rounds): sign-off's worst setup +1.19 ps, worst hold +1.15 ps over the corners and modes (pass; the whole run fails on slew alone); on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15, 18 and 25 |
 | Core clock, top | as above | whole sign-off run 22 (recorded; five ECO rounds, the partitions' branch rebalanced, the late leaves behind a driver of their own, late port registers on a nearer leaf, the long clock wire ahead of those leaves under the tree's rule of double spacing, flavour swaps): setup +3.56 ps at SS, +96.3 at TT, +143.1 at FF; hold +26.4 ps at SS, +15.8 at TT, +9.1 at FF (pass); flat across both levels: setup +1.15 ps at SS (inside the partitions), hold +5.91 ps at FF (pass). Run 21: setup +0.48 ps at SS, hold +5.5 ps at FF; run 19 (recorded): hold -16.4 ps at FF | runs 19 to 22 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 53,381 placed with tree, repair and hold cells after two ECO rounds (47,748 before them), 9,203 flops, 40 tags | runs 7 and 15 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
@@ -28,7 +28,7 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Insertion delay | at most 600 ps, flat | 577.1 ps at SS (pass), 455.2 at TT, 392.3 at FF, flat, at a partition's staging register at SS and TT and an SRAM clock pin at FF; run 21: 576.2 ps at SS; run 19: 588.9 ps; run 16: 682.5 ps | run 22, `make clock-report` |
 | Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 85.4 ps at SS, 73.4 at TT, 75.3 at FF (pass), to `u_spine.opening[1]` at SS and a register file counter at TT and FF; run 21: 78.6, 84.4 and 91.0 ps; run 19: 91.7, 103.6 and 112.7 ps | run 22, `make clock-report` |
 | Port clock latency | within 25 ps | each partition within -9.7 to +5.3 ps of its budget (pass) | run 22, `make clock-report` |
-| Hold-buffer area | under 10% | partition alone: 8.28% (8,756 hold cells, 638.3 of 7,709.5 um2, by the clock report's rule, run 24's final partition); over the whole design not measured, since the top of this RTL is not laid out; run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 24 |
+| Hold-buffer area | under 10% | partition alone: 9.51% (10,240 hold cells, 746.7 of 7,854.2 um2, by the clock report's rule, run 25's final partition); over the whole design not measured, since the top of this RTL is not laid out; run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 25 |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass, runs 19 and 20; run 16: 1.53% and 1.69%); run 10, with the thinner grid: 8.04% and 5.91% | runs 16, 18, 19 and 20 |
 | Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
@@ -67,7 +67,7 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of run 23's RTL is not finished. The partition is built through three ECO rounds (record "Run 24"), and its sign-off fails on two items: one M2 spacing marker of `net4131` at the east edge of `u_bank2_low` (99.672, 251.055 um), which the router kept through three full routes and a new global route of the net, and 8 pins over the 320 ps slew limit at SS (worst 346.6 ps, at a hold cell's input at the end of a long wire), whose drivers are at their largest size and need a buffer. Hold in the partition is +1.1 ps at FF, less than the 4 to 6 ps by which flat timing can read worse. The top is built from synthesis on the third round's views to global route (no overflow, setup -3.85 ps and hold +6.76 ps after repair, run 24); it then runs through its five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share counted again) and the scan shift simulations (record "Run 23"). Until then every layout figure in the table is of the RTL before run 23. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The partition is built through four ECO rounds (record "Run 25"), and its sign-off fails on slew alone: 42 pins at FF and 37 at SS over 320 ps, the worst 333.5 ps, at the far loads of long nets with about a hundred loads on one driver. Each route of every net moves those pins' slew by 15 to 25%, more than the rounds' 20 ps margin, so a round that mends the nets over the limit leaves others over it after its own route. A fanout limit at placement's repair, or a slew target at the rounds far enough below the limit for that spread, is the next change; either rebuilds the partition. Setup (+1.19 ps) and hold (+1.15 ps) pass with less margin than the 4 to 6 ps by which flat timing can read worse inside a partition. The top is built on the third round's views to global route (no overflow, setup +3.16 ps and hold +7.45 ps after repair, run 25) and started again on the fourth round's views; it then runs through its detailed route and five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
@@ -75,5 +75,7 @@ The full list, with figures, is `signoff/pending`. In short:
 - Sign-off's routing item holds ruled clock nets to the LEF's spacing, not to their rule's, as it notes. In run 22 the long clock wire under the tree's rule kept 52% of its capacitance coupled, against the model's 33%, because long data wires ran two tracks off on both sides (record "Run 22").
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,700 and 29,093 in run 23), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
-- The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Whether that inflates the top's hold cells has not been traced.
+- The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Its rounds put in 22 to 111 hold cells each in runs 19 to 22, against thousands in the partition's first round then, so the effect was small there; it has not been traced on the current RTL's layout.
+- The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The rounds' timing report after legalization reads about -1,070 ps of setup, which a new session on the same database and parasitics does not (+11.05 ps); the rounds' scripts do not force a full timing update before it.
+- Seven opening lines of `flow/part/eco_fix.tcl` (constraints, clocks and parasitic setup) repeat those of `flow/part/eco.tcl` and `flow/part/global_route.tcl`; merging them changes the sums of the built partition's stages and rebuilds them.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
