@@ -19,7 +19,7 @@ part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
-.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-eco3 part-eco4 part-final part-views
+.PHONY: part-synth part-floorplan part-place part-check part-check-bad part-cts part-route part-eco part-eco2 part-eco3 part-eco4 part-eco5 part-eco6 part-final part-views
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/scan_swap.odb
@@ -31,6 +31,8 @@ part-eco: $(PART_BUILD)/eco.odb
 part-eco2: $(PART_BUILD)/eco2.odb
 part-eco3: $(PART_BUILD)/eco3.odb
 part-eco4: $(PART_BUILD)/eco4.odb
+part-eco5: $(PART_BUILD)/eco5.odb
+part-eco6: $(PART_BUILD)/eco6.odb
 part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(PART_BUILD)/final/txg_part.png
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
@@ -149,11 +151,34 @@ $(PART_BUILD)/eco4_placed.odb: $(PART_BUILD)/eco3.odb $(PART_BUILD)/eco3.spef $(
 $(PART_BUILD)/eco4.odb: $(PART_BUILD)/eco4_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco4_route.log,ECO_NAME=eco4)
 
-# Filler, final database, netlist and parasitics, from the fourth ECO round's
-# route or, with PART_FINAL_FROM=detail_route, eco, eco2, eco2_slew or eco3,
-# from that stage. The choice is kept in a file of its own, so that a change of it
-# reruns the stage.
-PART_FINAL_FROM ?= eco4
+# A fifth round (eco5) on the fourth round's route and extraction: nets of 40
+# loads or more with a pin over 200 ps split by place into groups of 24 behind
+# buffers, drivers of pins over 250 ps sized, then setup sizing and hold cells
+# (flow/part/eco_fanout.tcl), and the route of every net along the kept guides
+$(PART_BUILD)/eco4.spef: $(PART_BUILD)/eco4.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco4.log,EXTRACT_FROM=eco4)
+$(eval $(call content_sum,$(PART_SUMS)/eco_fanout.sum,flow/part/eco_fanout.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
+  $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
+$(PART_BUILD)/eco5_placed.odb: $(PART_BUILD)/eco4.odb $(PART_BUILD)/eco4.spef $(PART_SUMS)/eco_fanout.sum
+	$(call part_openroad,flow/part/eco_fanout.tcl,$(PART_BUILD)/eco5.log)
+$(PART_BUILD)/eco5.odb: $(PART_BUILD)/eco5_placed.odb $(PART_SUMS)/eco_route.sum
+	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco5_route.log,ECO_NAME=eco5)
+
+# A sixth round (eco6) on the fifth round's route and extraction: hold cells
+# at the load pins, and a route of only their nets with every other wire kept,
+# in one session (flow/part/eco_hold.tcl)
+$(PART_BUILD)/eco5.spef: $(PART_BUILD)/eco5.odb $(PART_SUMS)/extract.sum
+	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco5.log,EXTRACT_FROM=eco5)
+$(eval $(call content_sum,$(PART_SUMS)/eco_hold.sum,flow/part/eco_hold.tcl flow/common/eco_repair.tcl \
+  flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
+$(PART_BUILD)/eco6.odb: $(PART_BUILD)/eco5.odb $(PART_BUILD)/eco5.spef $(PART_SUMS)/eco_hold.sum
+	$(call part_openroad,flow/part/eco_hold.tcl,$(PART_BUILD)/eco6.log)
+
+# Filler, final database, netlist and parasitics, from the sixth ECO round's
+# route or, with PART_FINAL_FROM=detail_route, eco, eco2, eco2_slew, eco3,
+# eco4 or eco5, from that stage. The choice is kept in a file of its own, so
+# that a change of it reruns the stage.
+PART_FINAL_FROM ?= eco6
 $(eval $(call choice_file,$(PART_SUMS)/final_from.txt,$(PART_FINAL_FROM)))
 $(PART_SUMS)/final.sum: $(PART_SUMS)/final_from.txt
 $(eval $(call content_sum,$(PART_SUMS)/final.sum,flow/part/final.tcl $(FLOW_COMMON) $(PART_SUMS)/final_from.txt))

@@ -398,5 +398,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - 7,854
      - "the partition built again, with routing rings around the SRAMs and slew sized with margin"
+   * - 26
+     - ``txg_part`` of run 23's RTL: a fifth round that splits nets of 40 loads or more by place and sizes slew against 250 ps, a sixth with hold cells and a route of only their nets
+     - six ECO rounds routed, final, views, whole sign-off (PASS)
+     - +7.38 (sign-off)
+     - 0
+     - +0.31 at FF (sign-off)
+     - 0
+     - 0
+     - 7,927
+     - "the partition's wide nets split by place, and a hold round that keeps every other wire"
 
-Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 25, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
+Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 26, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).

@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF FAIL txg_part` (run 25), failed on slew alone (42 pins up to 333.5 ps at FF and 37 up to 325.0 ps at SS, against 320 ps); every other check passes, routing, clocks and timing among them (setup +1.19 ps, hold +1.15 ps). The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -18,7 +18,7 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Stream rate, each burst returned whole in issue order | 0.9 beats a cycle | 1.000 (pass) | bench `+test=whole_burst`, run 23 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.999 interleaved and 1.000 whole-burst at each count (pass) | `make tag-count`, run 23 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 159 of every 1000 halves later, the worst at edge 12 (miss) | `make read-path`, runs 2, 4 and 23 |
-| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | run 25's layout of the current RTL (four ECO rounds): sign-off's worst setup +1.19 ps, worst hold +1.15 ps over the corners and modes (pass; the whole run fails on slew alone); on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15, 18 and 25 |
+| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | run 26's layout of the current RTL (six ECO rounds): setup +7.38 ps at SS, +135.4 at TT, +185.9 at FF; hold +16.0 ps at SS, +8.9 at TT, +0.3 at FF, on an input port's path (pass; whole run SIGNOFF PASS); on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15, 18 and 26 |
 | Core clock, top | as above | whole sign-off run 22 (recorded; five ECO rounds, the partitions' branch rebalanced, the late leaves behind a driver of their own, late port registers on a nearer leaf, the long clock wire ahead of those leaves under the tree's rule of double spacing, flavour swaps): setup +3.56 ps at SS, +96.3 at TT, +143.1 at FF; hold +26.4 ps at SS, +15.8 at TT, +9.1 at FF (pass); flat across both levels: setup +1.15 ps at SS (inside the partitions), hold +5.91 ps at FF (pass). Run 21: setup +0.48 ps at SS, hold +5.5 ps at FF; run 19 (recorded): hold -16.4 ps at FF | runs 19 to 22 |
 | Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 53,381 placed with tree, repair and hold cells after two ECO rounds (47,748 before them), 9,203 flops, 40 tags | runs 7 and 15 |
 | Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
@@ -28,11 +28,11 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Insertion delay | at most 600 ps, flat | 577.1 ps at SS (pass), 455.2 at TT, 392.3 at FF, flat, at a partition's staging register at SS and TT and an SRAM clock pin at FF; run 21: 576.2 ps at SS; run 19: 588.9 ps; run 16: 682.5 ps | run 22, `make clock-report` |
 | Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 85.4 ps at SS, 73.4 at TT, 75.3 at FF (pass), to `u_spine.opening[1]` at SS and a register file counter at TT and FF; run 21: 78.6, 84.4 and 91.0 ps; run 19: 91.7, 103.6 and 112.7 ps | run 22, `make clock-report` |
 | Port clock latency | within 25 ps | each partition within -9.7 to +5.3 ps of its budget (pass) | run 22, `make clock-report` |
-| Hold-buffer area | under 10% | partition alone: 9.51% (10,240 hold cells, 746.7 of 7,854.2 um2, by the clock report's rule, run 25's final partition); over the whole design not measured, since the top of this RTL is not laid out; run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 25 |
+| Hold-buffer area | under 10% | partition alone: 9.51% (10,336 hold cells, 753.7 of 7,927.1 um2, by the clock report's rule, run 26's final partition); over the whole design not measured, since the top of this RTL is not laid out; run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 26 |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass, runs 19 and 20; run 16: 1.53% and 1.69%); run 10, with the thinner grid: 8.04% and 5.91% | runs 16, 18, 19 and 20 |
 | Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
-| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains of up to 1,151 flops, on run 18's sign-off netlist (`make scan-shift-part`, run 19); top: pass on run 22's sign-off netlist, 44 chains with all 48,264 scan flops, 1,478 shift cycles in 569 s beside the flat sessions (`make scan-shift-top`; on runs 19 to 21's netlists too, 922 s on an idle machine, after it had run past its old 1,200 s time-out under load in run 19) | runs 19 to 22 |
+| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains holding all 9,203 scan flops, up to 1,151 a chain, 1,478 shift cycles in 91 s, on run 26's sign-off netlist (`make scan-shift-part`; run 19 on run 18's); top: pass on run 22's sign-off netlist, 44 chains with all 48,264 scan flops, 1,478 shift cycles in 569 s beside the flat sessions (`make scan-shift-top`; on runs 19 to 21's netlists too, 922 s on an idle machine, after it had run past its old 1,200 s time-out under load in run 19) | runs 19 to 22 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 27 of 30 (18 of 20 control) at the top (run 23) and 27 of 30 (19 of 20) at the partition (run 16). The plan (section "Verification") gives why the others live. | runs 16 and 23 |
 
@@ -44,7 +44,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the fourth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew` or `eco3` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -67,7 +67,7 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of the current RTL is not finished. The partition is built through four ECO rounds (record "Run 25"), and its sign-off fails on slew alone: 42 pins at FF and 37 at SS over 320 ps, the worst 333.5 ps, at the far loads of long nets with about a hundred loads on one driver. Each route of every net moves those pins' slew by 15 to 25%, more than the rounds' 20 ps margin, so a round that mends the nets over the limit leaves others over it after its own route. A fanout limit at placement's repair, or a slew target at the rounds far enough below the limit for that spread, is the next change; either rebuilds the partition. Setup (+1.19 ps) and hold (+1.15 ps) pass with less margin than the 4 to 6 ps by which flat timing can read worse inside a partition. The top is built on the third round's views to global route (no overflow, setup +3.16 ps and hold +7.45 ps after repair, run 25) and started again on the fourth round's views; it then runs through its detailed route and five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top is started again from synthesis on the sixth round's views; it then runs through its detailed route and five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
@@ -77,5 +77,5 @@ The full list, with figures, is `signoff/pending`. In short:
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,700 and 29,093 in run 23), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Its rounds put in 22 to 111 hold cells each in runs 19 to 22, against thousands in the partition's first round then, so the effect was small there; it has not been traced on the current RTL's layout.
 - The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The rounds' timing report after legalization reads about -1,070 ps of setup, which a new session on the same database and parasitics does not (+11.05 ps); the rounds' scripts do not force a full timing update before it.
-- Seven opening lines of `flow/part/eco_fix.tcl` (constraints, clocks and parasitic setup) repeat those of `flow/part/eco.tcl` and `flow/part/global_route.tcl`; merging them changes the sums of the built partition's stages and rebuilds them.
+- The opening lines of `flow/part/eco_fix.tcl`, `eco_fanout.tcl` and `eco_hold.tcl` (database, constraints, clocks and parasitic setup) repeat those of `flow/part/eco.tcl` and `flow/part/global_route.tcl`, and `eco_fanout.tcl` parses the slew report as `size_slew_drivers` does; merging them into one shared file changes the sums of the built partition's ECO stages and builds them all again (about four hours), so it waits for the next build from synthesis.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
