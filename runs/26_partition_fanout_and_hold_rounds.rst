@@ -58,7 +58,34 @@ The hold cells are 9.51% of the partition's cell area: 10,336 of 53,745 cells, 7
 
 ``make scan-shift-part`` on sign-off's netlist of this round (``build/signoff/txg_part/layout/final.v``): pass, 8 chains holding all 9,203 scan flops, up to 1,151 a chain, 1,478 shift cycles in 91 s.
 
+The top on the sixth round's views
+----------------------------------
+
+``make top-detail-route`` from synthesis on the sixth round's views, then ``make top-eco-route``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26
+   * - synthesis, floorplan, scan swap, global placement, scan stitch, placement
+     - 21 s, 91 s, 7 s, 227 s, 1 s, 384 s
+   * - tree
+     - 346 s
+   * - global route
+     - 755 s, no overflow, 1,029,685 um; setup -10.71 ps and hold -14.46 ps (548 endpoints) before repair, +10.48 ps and +7.71 ps after (92 hold buffers)
+   * - detailed route
+     - 4,589 s on 12 threads (32.1 GB), 0 markers, 938,948 um
+   * - first ECO round (``eco``), 169 s
+     - on the detailed route's extraction: setup -39.5 ps at SS (13 endpoints, -148.0 ps in all), hold -28.7 ps at FF (-1,798.0 ps in all); the partitions' branch and early registers took hold to -27.2 ps (-478.9 ps); 2 registers behind delay buffers of their own, no early port register leaves, no clock gate behind a trim buffer; slew: 1 driver resized; setup sizing (11 cells): 0.0 ps; 578 hold cells in six rounds (492, 62, 12, 8, 3, 1), fast hold +1.6 ps; 619 cells new or changed, 1,135 nets, 530 wires taken off
+   * - the first round's route (``eco_route``)
+     - 4,262 s on 12 threads (31.4 GB), 0 markers in one attempt, 941,403 um
+
+``make top-branch-swap`` on that route's extraction (65 s): the view's clock tree paths at SS are 216.8 to 303.9 ps (middle 260.3 ps), and the partitions' registers came 44.6 ps (north branch, 556.8 ps) and 78.0 ps (south branch, 590.2 ps) after the spine's mean of 512.2 ps, so 1 and 3 of the branches' delay buffers came out, for about 532.8 and 518.2 ps after.
+
+As in the partition's rounds, the session's own timing report after the hold cells (before legalization) reads setup at -1,335.3 ps at SS and -1,020.8 ps at FF; the next round's reading on the route's extraction shows whether that is the timer's incremental update again.
+
 Not run here
 ------------
 
-The top's layout and ECO rounds, its sign-off, flat timing and the clock report (with the hold-buffer share over the whole design) are in the sections that follow, where they ran.
+The top's second to fifth ECO rounds and its flavour swaps, its final stage, its sign-off, flat timing, the clock report (with the hold-buffer share over the whole design) and the top's scan shift simulation.

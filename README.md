@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. The top of the current RTL is not yet laid out, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. The top of the current RTL is laid out through its detailed route and the first of its ECO rounds, not to its final stage, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -67,7 +67,7 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top is started again from synthesis on the sixth round's views; it then runs through its detailed route and five ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top is built on the sixth round's views through its detailed route and its first ECO round's route, both with 0 markers (record "Run 26"); it then runs through four more ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
