@@ -101,7 +101,7 @@ part-check-bad: $(PART_BUILD)/place.odb tests/floorplan/check_floorplan.tcl test
 # the second (eco2) from the first round's route.
 # $(call part_eco_round,ROUND,FROM)
 $(eval $(call content_sum,$(PART_SUMS)/extract.sum,flow/part/extract.tcl $(FLOW_COMMON)))
-$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/common/eco_repair.tcl flow/common/clock_split.tcl flow/part/layers.tcl \
+$(eval $(call content_sum,$(PART_SUMS)/eco.sum,flow/part/eco.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl flow/common/clock_split.tcl flow/part/layers.tcl \
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call content_sum,$(PART_SUMS)/eco_route.sum,flow/part/eco_route.tcl flow/common/eco_route.tcl flow/common/reroute.tcl \
   flow/part/layers.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
@@ -121,7 +121,7 @@ $(eval $(call part_eco_round,eco2,eco))
 # wire (eco2_slew.odb)
 $(PART_BUILD)/eco2.spef: $(PART_BUILD)/eco2.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2.log,EXTRACT_FROM=eco2)
-$(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl flow/common/setup_swap.tcl $(PART_FUNC_SDC) \
+$(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl flow/common/setup_swap.tcl flow/common/slew_report.tcl $(PART_FUNC_SDC) \
   $(FLOW_COMMON)))
 $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PART_SUMS)/slew_swap.sum
 	$(call part_openroad,flow/part/slew_swap.tcl,$(PART_BUILD)/eco2_slew.log,SLEW_FROM=eco2)
@@ -144,7 +144,7 @@ $(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(P
 # the route of every net along the kept guides
 $(PART_BUILD)/eco3.spef: $(PART_BUILD)/eco3.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco3.log,EXTRACT_FROM=eco3)
-$(eval $(call content_sum,$(PART_SUMS)/eco_fix.sum,flow/part/eco_fix.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
+$(eval $(call content_sum,$(PART_SUMS)/eco_fix.sum,flow/part/eco_fix.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco4_placed.odb: $(PART_BUILD)/eco3.odb $(PART_BUILD)/eco3.spef $(PART_SUMS)/eco_fix.sum
 	$(call part_openroad,flow/part/eco_fix.tcl,$(PART_BUILD)/eco4.log)
@@ -157,7 +157,7 @@ $(PART_BUILD)/eco4.odb: $(PART_BUILD)/eco4_placed.odb $(PART_SUMS)/eco_route.sum
 # (flow/part/eco_fanout.tcl), and the route of every net along the kept guides
 $(PART_BUILD)/eco4.spef: $(PART_BUILD)/eco4.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco4.log,EXTRACT_FROM=eco4)
-$(eval $(call content_sum,$(PART_SUMS)/eco_fanout.sum,flow/part/eco_fanout.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
+$(eval $(call content_sum,$(PART_SUMS)/eco_fanout.sum,flow/part/eco_fanout.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl flow/part/layers.tcl \
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco5_placed.odb: $(PART_BUILD)/eco4.odb $(PART_BUILD)/eco4.spef $(PART_SUMS)/eco_fanout.sum
 	$(call part_openroad,flow/part/eco_fanout.tcl,$(PART_BUILD)/eco5.log)
@@ -169,7 +169,7 @@ $(PART_BUILD)/eco5.odb: $(PART_BUILD)/eco5_placed.odb $(PART_SUMS)/eco_route.sum
 # in one session (flow/part/eco_hold.tcl)
 $(PART_BUILD)/eco5.spef: $(PART_BUILD)/eco5.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco5.log,EXTRACT_FROM=eco5)
-$(eval $(call content_sum,$(PART_SUMS)/eco_hold.sum,flow/part/eco_hold.tcl flow/common/eco_repair.tcl \
+$(eval $(call content_sum,$(PART_SUMS)/eco_hold.sum,flow/part/eco_hold.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl \
   flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco6.odb: $(PART_BUILD)/eco5.odb $(PART_BUILD)/eco5.spef $(PART_SUMS)/eco_hold.sum
 	$(call part_openroad,flow/part/eco_hold.tcl,$(PART_BUILD)/eco6.log)

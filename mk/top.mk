@@ -152,7 +152,7 @@ $(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
 # $(call top_eco_round,ROUND,FROM)
 define top_eco_round
 $$(eval $$(call top_sum,$(1),flow/top/eco.tcl flow/top/corners.tcl flow/top/fences.tcl flow/top/partition_latency.tcl \
-  flow/common/eco_repair.tcl flow/common/clock_split.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/common/clock_split.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/$(1)/txg_top.odb: $(TOP_BUILD)/$(2)/txg_top.odb $(TOP_BUILD)/extract/$(2).spef $(TOP_SUMS)/$(1).sum
 	$$(call top_run,$(1),eco,ECO_FROM=$(2) ECO_NAME=$(1))
 $$(eval $$(call top_sum,$(1)_route,flow/top/eco_route.tcl flow/top/corners.tcl flow/common/eco_route.tcl \
@@ -164,7 +164,7 @@ $(eval $(call top_eco_round,eco,detail_route))
 # The partitions' clock branch balanced by flavour on the first round's route
 # (branch_swap), which keeps every wire; the second round starts from it.
 $(eval $(call top_sum,branch_swap,flow/top/branch_swap.tcl flow/top/corners.tcl flow/top/partition_latency.tcl \
-  $(TOP_SDC) $(TOP_STAGE_COMMON)))
+  flow/common/eco_repair.tcl flow/common/slew_report.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/branch_swap/txg_top.odb: $(TOP_BUILD)/eco_route/txg_top.odb $(TOP_BUILD)/extract/eco_route.spef \
     $(TOP_SUMS)/branch_swap.sum
 	$(call top_run,branch_swap,branch_swap,SWAP_FROM=eco_route)
@@ -172,7 +172,7 @@ $(eval $(call top_eco_round,eco2,branch_swap))
 # Flavour swaps on the second round's route: cells on paths that miss setup,
 # and drivers of nets over the slew limit, take the SLVT flavour, which keeps
 # every wire (vt_swap)
-$(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/common/setup_swap.tcl flow/top/corners.tcl $(TOP_SDC) \
+$(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/common/setup_swap.tcl flow/common/slew_report.tcl flow/top/corners.tcl $(TOP_SDC) \
   $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/vt_swap/txg_top.odb: $(TOP_BUILD)/eco2_route/txg_top.odb $(TOP_BUILD)/extract/eco2_route.spef \
     $(TOP_SUMS)/vt_swap.sum

@@ -1,5 +1,6 @@
 # ECO repairs on extracted parasitics: hold cells at the load pins, and wires
 # taken off for a new route
+source [file dirname [info script]]/slew_report.tcl
 
 # An instance pin's place, or its cell's centre where the pin has no shape
 proc iterm_xy {iterm} {
@@ -173,19 +174,9 @@ proc size_slew_drivers {args} {
     set drivers [dict create]
     set over [dict create]
     set listing /tmp/eco_slew_violators.[pid].txt
-    report_check_types -max_slew -violators > $listing
-    set stream [open $listing]
-    set lines [split [read $stream] "\n"]
-    close $stream
+    set pins [slew_violator_pins $listing]
     file delete $listing
-    foreach line $lines {
-      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {$pin eq ""} {
-        error "slew sizing: pin $name of the slew report not found"
-      }
+    foreach pin $pins {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} {
         continue

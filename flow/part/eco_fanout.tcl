@@ -13,56 +13,19 @@
 # - Then every driver of a net with a pin over 250 ps takes the next larger
 #   drive, in rounds, or a buffer at the far pins' centre where there is none
 #   (size_slew_drivers, flow/common/eco_repair.tcl).
-set open_fast_corner 1
-source [file dirname [info script]]/../common/open.tcl
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/../common/eco_repair.tcl
-set_thread_count 8
-
 set round eco5
 set from eco4
-read_db build/part/$from.odb
-set_dont_use_cells
-set ::clock_tree_built 1
-read_sdc constraints/txg_part_func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-source [file dirname [info script]]/layers.tcl
-read_spef -corner ss build/part/$from.spef
-read_spef -corner ff build/part/$from.spef
-set block [ord::get_db_block]
-set report [open build/part/reports/${round}_fixes.txt w]
-proc report_round_timing {heading} {
-  sta::find_timing -full_update
-  set slews [sta::max_slew_violation_count]
-  puts $::report "$heading: setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
-    hold [format %.2f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps, $slews pins over the slew limit"
-  flush $::report
-}
-
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -start_incremental
-set before_eco [cell_snapshot $block]
+set eco_threads 8
+source [file dirname [info script]]/eco_open.tcl
 
 # Signal nets with a pin over the limit in the slew report, at either
 # corner, in name order, so that a run repeats
 proc nets_over_slew {} {
   set listing /tmp/eco_fanout_violators.[pid].txt
-  report_check_types -max_slew -violators > $listing
-  set stream [open $listing]
-  set lines [split [read $stream] "\n"]
-  close $stream
+  set pins [slew_violator_pins $listing]
   file delete $listing
   set nets [dict create]
-  foreach line $lines {
-    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
-      error "ECO fanout: pin $name of the slew report not found"
-    }
+  foreach pin $pins {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
@@ -98,8 +61,6 @@ proc split_by_place {entries size} {
   return [concat [split_by_place [lrange $sorted 0 $half-1] $size] \
     [split_by_place [lrange $sorted $half end] $size]]
 }
-
-report_round_timing "before the round"
 
 # Nets of 40 loads or more with a pin over 200 ps: groups of 24 behind buffers
 set_max_transition 200 [current_design]
@@ -140,12 +101,5 @@ repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_b
 fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/${round}_hold_fix.txt
 report_round_timing "after setup sizing and hold cells"
 
-global_connect
-puts "ECO fanout: [llength [changed_cells $block $before_eco]] cells new or changed,\
-  [legalize_changed_cells $block $before_eco] others locked while they were legalized"
-check_placement -verbose
-report_round_timing "after legalization"
-close $report
-route_changed_nets $block $before_eco build/part/reports/${round}_congestion.rpt
-write_guides build/part/reports/$round.guide
-write_db build/part/${round}_placed.odb
+legalize_round "ECO fanout"
+write_round_placed

@@ -11,36 +11,11 @@
 #   centre of those pins: run 25's sign-off found net6077 (a BUFx12f on 73
 #   loads) at 334.8 ps at FF, where the driver's own output slew was 38 ps
 #   and the rest was wire, which a larger drive does not mend.
-set open_fast_corner 1
-source [file dirname [info script]]/../common/open.tcl
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/../common/eco_repair.tcl
-set_thread_count 8
-
 set round eco4
-read_db build/part/eco3.odb
-set_dont_use_cells
-set ::clock_tree_built 1
-read_sdc constraints/txg_part_func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-source [file dirname [info script]]/layers.tcl
-read_spef -corner ss build/part/eco3.spef
-read_spef -corner ff build/part/eco3.spef
-set block [ord::get_db_block]
+set from eco3
+set eco_threads 8
+source [file dirname [info script]]/eco_open.tcl
 set db [ord::get_db]
-set report [open build/part/reports/${round}_fixes.txt w]
-proc report_fix_timing {heading} {
-  puts $::report "$heading: setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
-    hold [format %.2f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
-  flush $::report
-}
-report_fix_timing "before the round"
-
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -start_incremental
-set before_eco [cell_snapshot $block]
 
 # Port registers: registers at the end of a path from an input port other
 # than a clock
@@ -120,26 +95,18 @@ foreach pin $clock_pins {
     puts $report [format "still late: %s at %.1f ps" [get_full_name $pin] $arrival]
   }
 }
-report_fix_timing "after the clock cells"
+report_round_timing "after the clock cells"
 
 # Nets over 300 ps at either corner: a buffer at the centre of the pins over
 set_max_transition 300 [current_design]
-set listing build/part/reports/${round}_slew_violators.txt
-report_check_types -max_slew -violators > $listing
-set stream [open $listing]
 set over [dict create]
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-    continue
-  }
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+foreach pin [slew_violator_pins build/part/reports/${round}_slew_violators.txt] {
   set net [get_nets -of_objects $pin]
   if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || [get_property $pin direction] ne "input"} {
     continue
   }
   dict lappend over [get_full_name $net] $pin
 }
-close $stream
 set split 0
 dict for {net_name pins} $over {
   set name slew_fix_$split
@@ -149,22 +116,12 @@ dict for {net_name pins} $over {
   incr split
 }
 puts $report "$split nets split for slew"
-sta::find_timing -full_update
-report_fix_timing "after the slew buffers"
+report_round_timing "after the slew buffers"
 
 # The rounds' setup sizing and hold cells (flow/part/eco.tcl)
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 fix_hold_at_loads -margin 8 -slow_setup 150 -report build/part/reports/${round}_hold_fix.txt
-sta::find_timing -full_update
-report_fix_timing "after setup sizing and hold cells"
+report_round_timing "after setup sizing and hold cells"
 
-global_connect
-puts "ECO fix: [llength [changed_cells $block $before_eco]] cells new or changed,\
-  [legalize_changed_cells $block $before_eco] others locked while they were legalized"
-check_placement -verbose
-sta::find_timing -full_update
-report_fix_timing "after legalization"
-close $report
-route_changed_nets $block $before_eco build/part/reports/${round}_congestion.rpt
-write_guides build/part/reports/$round.guide
-write_db build/part/${round}_placed.odb
+legalize_round "ECO fix"
+write_round_placed

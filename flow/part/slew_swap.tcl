@@ -28,6 +28,7 @@ set db [ord::get_db]
 # +10.0 ps on the first round's parasitics. A swap keeps 8 ps of hold at
 # its output, the ECO's hold margin.
 source [file dirname [info script]]/../common/setup_swap.tcl
+source [file dirname [info script]]/../common/slew_report.tcl
 set setup_report [open build/part/reports/${from}_setup_swap.txt w]
 swap_setup_paths $setup_report 8.0
 close $setup_report
@@ -39,17 +40,8 @@ close $setup_report
 set_max_transition 300 [current_design]
 set report [open build/part/reports/${from}_slew_swap.txt w]
 for {set round 1} {$round <= 3} {incr round} {
-  set listing build/part/reports/${from}_slew_violators.txt
-  report_check_types -max_slew -violators > $listing
-  set stream [open $listing]
-  set lines [split [read $stream] "\n"]
-  close $stream
-
   set drivers [dict create]
-  foreach line $lines {
-    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-      continue
-    }
+  foreach name [slew_violator_names build/part/reports/${from}_slew_violators.txt] {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
       error "slew swap: no instance in pin name $name"
     }

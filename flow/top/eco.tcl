@@ -832,14 +832,9 @@ repair_design
 # pins take the next larger drive here first, or, at the largest, a buffer
 # at the pin. At a limit of 300 ps, run 14's scan inputs needed the buffer.
 proc partition_pins_over_slew {} {
-  set listing $::output_dir/partition_slew.txt
-  report_check_types -max_slew -violators > $listing
-  set stream [open $listing]
-  set lines [split [read $stream] "\n"]
-  close $stream
   set pins {}
-  foreach line $lines {
-    if {[regexp {^(u_part[0-9]/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+  foreach name [slew_violator_names $::output_dir/partition_slew.txt] {
+    if {[regexp {^u_part[0-9]/} $name]} {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         error "ECO: partition pin $name of the slew report not found"

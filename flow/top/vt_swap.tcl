@@ -161,20 +161,15 @@ swap_setup_paths $report $hold_margin
 # stage. Run 16's second round left two pins 0.2 and 0.4 ps over the limit
 # at SS, and the scan enable pin of the register that it moved at 371.9 ps
 # (read here with scan enable free).
+source $::env(FLOW_DIR)/common/slew_report.tcl
 proc slew_violators {listing} {
-  report_check_types -max_slew -violators > $listing
-  set stream [open $listing]
-  set lines [split [read $stream] "\n"]
-  close $stream
   set pins {}
-  foreach line $lines {
-    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        error "slew swap: pin $name of the slew report not found"
-      }
-      lappend pins $pin
+  foreach name [slew_violator_names $listing] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "slew swap: pin $name of the slew report not found"
     }
+    lappend pins $pin
   }
   return $pins
 }
