@@ -152,7 +152,8 @@ $(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
 # $(call top_eco_round,ROUND,FROM)
 define top_eco_round
 $$(eval $$(call top_sum,$(1),flow/top/eco.tcl flow/top/corners.tcl flow/top/fences.tcl flow/top/partition_latency.tcl \
-  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/common/clock_split.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/common/clock_split.tcl flow/top/buffer_edit.tcl $(TOP_SDC) \
+  $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/$(1)/txg_top.odb: $(TOP_BUILD)/$(2)/txg_top.odb $(TOP_BUILD)/extract/$(2).spef $(TOP_SUMS)/$(1).sum
 	$$(call top_run,$(1),eco,ECO_FROM=$(2) ECO_NAME=$(1))
 $$(eval $$(call top_sum,$(1)_route,flow/top/eco_route.tcl flow/top/corners.tcl flow/common/eco_route.tcl \
@@ -164,7 +165,7 @@ $(eval $(call top_eco_round,eco,detail_route))
 # The partitions' clock branch balanced by flavour on the first round's route
 # (branch_swap), which keeps every wire; the second round starts from it.
 $(eval $(call top_sum,branch_swap,flow/top/branch_swap.tcl flow/top/corners.tcl flow/top/partition_latency.tcl \
-  flow/common/eco_repair.tcl flow/common/slew_report.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/top/buffer_edit.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/branch_swap/txg_top.odb: $(TOP_BUILD)/eco_route/txg_top.odb $(TOP_BUILD)/extract/eco_route.spef \
     $(TOP_SUMS)/branch_swap.sum
 	$(call top_run,branch_swap,branch_swap,SWAP_FROM=eco_route)

@@ -15,6 +15,7 @@
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/top/partition_latency.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
+source $::env(FLOW_DIR)/top/buffer_edit.tcl
 set_thread_count 8
 
 set build_dir $::env(TOP_BUILD)
@@ -28,25 +29,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/extract/$from.spef
 }
 set block [ord::get_db_block]
-
-# The rising min_clock_tree_path and max_clock_tree_path of a partition view, in ps
-proc branch_view_paths {lib_file} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
-    error "$lib_file states no time unit"
-  }
-  set paths {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;.*?cell_rise\(scalar\)\s*\{\s*values\s*\(\s*"([^"]*)"}]
-    if {![regexp $pattern $text -> value]} {
-      error "$lib_file has no rising ${kind}_clock_tree_path on its clock pin"
-    }
-    lappend paths [expr {$unit eq "ns" ? 1000.0 * $value : $value}]
-  }
-  return $paths
-}
 
 # The buffers ahead of a branch root, up to the partitions' root, nearest first
 proc branch_chain {root} {
@@ -68,7 +50,7 @@ proc branch_chain {root} {
   }
 }
 
-lassign [branch_view_paths $::env(PART_LIB)] tree_min tree_max
+lassign [view_clock_tree_paths $::env(PART_LIB)] tree_min tree_max
 set tree_middle [expr {($tree_min + $tree_max) / 2.0}]
 set buffer_delay 24.0
 set report [open $output_dir/branch_swap.txt w]
@@ -106,24 +88,11 @@ dict for {root iterms} $branch_pins {
       error "branch_swap: [$root getName] has no delay buffer left at place $index of its chain"
     }
     set name [$buffer getName]
-    set input_net [get_nets -of_objects [get_pins $name/A]]
-    set output_net [get_nets -of_objects [get_pins $name/Y]]
-    foreach net [list $input_net $output_net] {
-      set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$db_net getWire]
-      }
-    }
-    set loads [get_pins -of_objects $output_net -filter "direction == input"]
-    foreach load $loads {
-      disconnect_pin $output_net $load
-      connect_pin $input_net $load
-    }
-    delete_instance [get_cells $name]
-    set merged_nets [lsearch -all -inline -exact -not $merged_nets [get_full_name $output_net]]
-    delete_net $output_net
+    set master_name [[$buffer getMaster] getName]
+    lassign [remove_buffer $name] input_net output_name
+    set merged_nets [lsearch -all -inline -exact -not $merged_nets $output_name]
     lappend merged_nets [get_full_name $input_net]
-    puts $report "  $name ([[$buffer getMaster] getName] at the root's side) out; [get_full_name $input_net] takes its loads"
+    puts $report "  $name ($master_name at the root's side) out; [get_full_name $input_net] takes its loads"
     incr removed
   }
 }

@@ -8,6 +8,7 @@
 # its extracted parasitics.
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
+source $::env(FLOW_DIR)/top/buffer_edit.tcl
 set_thread_count 8
 source $::env(FLOW_DIR)/top/fences.tcl
 
@@ -321,23 +322,11 @@ foreach name {core_clk core_rst_n} {
 # synchronisers' registers stayed 110 to 140 ps ahead of the mean (run 18):
 # any register more than 30 ps ahead of its clock's mean gets a chain of
 # delay buffers of its own at its clock pin, one for each 25 ps.
-proc view_clock_tree_paths {lib_file} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
-    error "$lib_file states no time unit"
-  }
-  set paths {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;.*?cell_rise\(scalar\)\s*\{\s*values\s*\(\s*"([^"]*)"}]
-    if {![regexp $pattern $text -> value]} {
-      error "$lib_file has no rising ${kind}_clock_tree_path on its clock pin"
-    }
-    lappend paths [expr {$unit eq "ns" ? 1000.0 * $value : $value}]
-  }
-  return $paths
-}
+
+# A chain of count delay buffers (BUFx4) at location ahead of loads, named
+# NAME_0 (nearest the loads) and on. The new buffer's and net's names get a
+# number appended, so both are found from a sink, and the next buffer drives
+# the new one's input.
 proc branch_delay_chain {name loads location count} {
   for {set stage 0} {$stage < $count} {incr stage} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
@@ -614,23 +603,7 @@ dict for {net_name pins} $early_by_net {
   set count [llength $pins]
   set location [pins_centre $pins]
   set stages [expr {max(1, int(round(($mean - $earliest - 15.0) / 25.0)))}]
-  set loads $pins
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name port_clock_delay_${delayed}_$stage
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
-      -buffer_name $name -net_name ${name}_net
-    # The new buffer's and net's names get a number appended, so both are
-    # found from a sink, and the next buffer drives the new one's input.
-    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-    $net setSigType CLOCK
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    set loads [get_pins [$buffer getName]/A]
-  }
+  branch_delay_chain port_clock_delay_$delayed $pins $location $stages
   puts $clock_report [format "%s: %d registers, the earliest %.1f ps ahead, behind %d buffers (port_clock_delay_%d_*)" \
     $net_name $count [expr {$mean - $earliest}] $stages $delayed]
   incr delayed
@@ -972,28 +945,14 @@ proc remove_hold_buffers {block report} {
       }
     }
   }
-  # The edits go through the timing network, which keeps its graph in step.
   dict for {cell_name figures} $chosen {
-    set input_net [get_nets -of_objects [get_pins $cell_name/A]]
     set output_net [get_nets -of_objects [get_pins $cell_name/Y]]
     if {[llength [[sta::sta_to_db_net $output_net] getBTerms]] > 0} {
       error "ECO: hold buffer $cell_name drives a port"
     }
-    foreach net [list $input_net $output_net] {
-      set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$db_net getWire]
-      }
-    }
-    set loads [get_pins -of_objects $output_net -filter "direction == input"]
-    foreach load $loads {
-      disconnect_pin $output_net $load
-      connect_pin $input_net $load
-    }
-    delete_instance [get_cells $cell_name]
-    delete_net $output_net
+    set moved [lindex [remove_buffer $cell_name] 2]
     puts $report [format "%s: %.1f ps at FF, %.1f ps of hold behind it, %d loads to its input net" $cell_name \
-      [lindex $figures 0] [lindex $figures 1] [llength $loads]]
+      [lindex $figures 0] [lindex $figures 1] $moved]
     incr removed
   }
   return $removed

@@ -56,20 +56,4 @@ report_stage final ""
 report_clock_latency -include_internal_latency > $output_dir/latency.rpt
 report_register_latency $output_dir/registers.rpt
 
-# Slack at each corner, and the clock's arrival at each partition's pin
-set stream [open $output_dir/corners.rpt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  foreach check {max min} {
-    puts $stream [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $check \
-      [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
-  }
-}
-foreach iterm [partition_clock_pins] {
-  set pin [get_pins [[$iterm getInst] getName]/core_clk]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  puts $stream [format "%s/core_clk: %.1f ps slow, %.1f ps fast" [[$iterm getInst] getName] \
-    [expr {1e12 * [dict get $arrival core_clk slow]}] [expr {1e12 * [dict get $arrival core_clk fast]}]]
-}
-close $stream
+report_corners $output_dir/corners.rpt

@@ -15,6 +15,25 @@ proc partition_insertion_delay {lib_file} {
   return [expr {$unit eq "ns" ? 1000.0 * $delay : $delay}]
 }
 
+# The rising min_clock_tree_path and max_clock_tree_path of a partition view, in ps
+proc view_clock_tree_paths {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+    error "$lib_file states no time unit"
+  }
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;.*?cell_rise\(scalar\)\s*\{\s*values\s*\(\s*"([^"]*)"}]
+    if {![regexp $pattern $text -> value]} {
+      error "$lib_file has no rising ${kind}_clock_tree_path on its clock pin"
+    }
+    lappend paths [expr {$unit eq "ns" ? 1000.0 * $value : $value}]
+  }
+  return $paths
+}
+
 proc partition_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
