@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. The top of the current RTL is laid out through its detailed route and the first of its ECO rounds, not to its final stage, so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. Run 27 built the partition again from synthesis on the committed files and repeated every figure of runs 25 and 26 stage for stage through the sixth ECO round's hold cells (record "Run 27"; that round's route, the final stage and this build's sign-off had not ended when it was written). The top of the current RTL is not laid out to its final stage (run 26 reached its first ECO round's route), so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -44,7 +44,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session; the rounds share `flow/part/eco_open.tcl`), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
@@ -67,15 +67,15 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top is built on the sixth round's views through its detailed route and its first ECO round's route, both with 0 markers (record "Run 26"); it then runs through four more ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top was built on run 26's sixth-round views through its detailed route and its first ECO round's route, both with 0 markers (record "Run 26"), in a build folder that did not survive a change of machine; it is built again from synthesis on run 27's partition, then runs through four more ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
-- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about twelve hours (the partition with its ECO rounds about three; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
+- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about fourteen hours (the partition with its six ECO rounds about five, run 27; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
 - The tree stage balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the top's ECO rounds and `make top-branch-swap` mend that on extracted parasitics (records "Run 19" to "Run 22"). The tree stage's own fixes were never built, and the branch that held them did not survive a change of machine.
 - Sign-off's routing item holds ruled clock nets to the LEF's spacing, not to their rule's, as it notes. In run 22 the long clock wire under the tree's rule kept 52% of its capacitance coupled, against the model's 33%, because long data wires ran two tracks off on both sides (record "Run 22").
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,700 and 29,093 in run 23), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Its rounds put in 22 to 111 hold cells each in runs 19 to 22, against thousands in the partition's first round then, so the effect was small there; it has not been traced on the current RTL's layout.
-- The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The rounds' timing report after legalization reads about -1,070 ps of setup, which a new session on the same database and parasitics does not (+11.05 ps); the rounds' scripts do not force a full timing update before it.
-- The opening lines of `flow/part/eco_fix.tcl`, `eco_fanout.tcl` and `eco_hold.tcl` (database, constraints, clocks and parasitic setup) repeat those of `flow/part/eco.tcl` and `flow/part/global_route.tcl`, and `eco_fanout.tcl` parses the slew report as `size_slew_drivers` does; merging them into one shared file changes the sums of the built partition's ECO stages and builds them all again (about four hours), so it waits for the next build from synthesis.
+- The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The rounds' reports update the timer in full; after legalization the first round reads setup -89.30 ps and hold -35.17 ps, with its split clock leaves' and hold cells' nets not yet extracted, and the later rounds read +10.27 to +11.05 ps (record "Run 27"). The top's ECO rounds report the session's incremental update, which read -1,335.3 ps of setup after the first round's hold cells in run 26.
+- The partition's ECO rounds share their opening and close (`flow/part/eco_open.tcl`), but its constraint and parasitic setup still repeats seven lines of `flow/part/global_route.tcl`, whose change would build the partition again from its global route; it waits for the next build from synthesis.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
