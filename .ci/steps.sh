@@ -39,6 +39,7 @@ step function_txg_top signoff run signoff/txg_top.toml -j 6 --only lock,design,b
 step function_txg_part signoff run signoff/txg_part.toml -j 4 --only lock,design,bench,coverage --out build/signoff/txg_part.function
 step reset_x make reset-x
 step tag_count make tag-count
+step clock_report_judge make clock-report-judge
 
 wait $flow
 read -r flow_passed flow_failed flow_failures <build/ci/flow.result || true

@@ -22,7 +22,7 @@ flat_sta = mkdir -p $(@D) && flock $(FLAT_BUILD)/sta.lock env FLAT_MODE=$(word 1
   FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) FLAT_THREADS=$(FLAT_THREADS) FLAT_REPORTS=$(@D) $(3) \
   sta -no_init -exit $(1) > $(@D)/sta.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/sta.log; exit 1; }
 
-.PHONY: flat-timing flat-timing-bad flat-timing-bad-parasitics clock-report clock-report-bad clock-report-hold-rule flat-inputs
+.PHONY: flat-timing flat-timing-bad flat-timing-bad-parasitics clock-report clock-report-bad clock-report-hold-rule clock-report-judge flat-inputs
 
 # Sessions run again whenever the input folders or the development switch change.
 flat-inputs:
@@ -120,6 +120,11 @@ clock-report-hold-rule: tests/clock_report/hold_buffer.tcl tests/clock_report/ho
 	  echo "clock-report-hold-rule: FAIL, the rule of repair_timing's names alone did not miss the four ECO and HB cases"; \
 	  cat $(FLAT_BUILD)/hold_rule_bad.txt; exit 1; fi
 	@echo "clock-report-hold-rule: the rule of repair_timing's names alone fails as it must"; grep "hold_fix" $(FLAT_BUILD)/hold_rule_bad.txt
+
+# The judge on made-up sessions: a hold-buffer share of exactly the limit fails,
+# an SLVT share of exactly its limit passes.
+clock-report-judge: tests/clock_report/judge.py tests/clock_report/judge_test.py $(CLOCK_LIMITS)
+	python3 tests/clock_report/judge_test.py
 
 # The same measurements against a skew bound of 1 ps must fail on skew.
 clock-report-bad: $(CLOCK_MEASURES) tests/clock_report/judge.py $(CLOCK_LIMITS)

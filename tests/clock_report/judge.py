@@ -16,6 +16,8 @@ parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
 LIMITS = ("insertion_ps", "skew_ps", "port_latency_ps", "hold_buffer_area_pct", "slvt_cell_pct")
+# The requirements put hold buffers under their limit and every other figure at most at its own.
+UNDER = ("hold_buffer_area_pct",)
 SRAM = "fakeram_256x128"
 
 lines = []
@@ -31,6 +33,11 @@ def record(scope, name, value, limit, passed, detail=""):
     shown = value if isinstance(value, str) else f"{value:.2f}"
     bound = f"{limit:g}" if isinstance(limit, float) else limit
     lines.append(f"figure {scope} {name} {shown} {bound} {status} {detail}".rstrip())
+
+
+def within(name, value, limit):
+    """A figure against its limit, strictly where the requirements say under."""
+    return value < limit if name in UNDER else value <= limit
 
 
 def read_session(path):
@@ -157,11 +164,11 @@ if cells:
         judged = scope == "txg_top"
         share = 100 * totals["hold_area"] / totals["area"]
         record(scope, "hold_buffer_area_pct", share, limits["hold_buffer_area_pct"] if judged else "-",
-               share <= limits["hold_buffer_area_pct"] if judged else None,
+               within("hold_buffer_area_pct", share, limits["hold_buffer_area_pct"]) if judged else None,
                f"{totals['hold']} hold buffers, {totals['hold_area']:.1f} of {totals['area']:.1f} um2")
         share = 100 * totals["slvt"] / totals["cells"]
         record(scope, "slvt_cell_pct", share, limits["slvt_cell_pct"] if judged else "-",
-               share <= limits["slvt_cell_pct"] if judged else None, f"{totals['slvt']} of {totals['cells']} standard cells")
+               within("slvt_cell_pct", share, limits["slvt_cell_pct"]) if judged else None, f"{totals['slvt']} of {totals['cells']} standard cells")
 else:
     record("txg_top", "hold_buffer_area_pct", "missing", limits["hold_buffer_area_pct"], False, "no flat session counted cells")
 

@@ -28,7 +28,7 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Insertion delay | at most 600 ps, flat | 577.1 ps at SS (pass), 455.2 at TT, 392.3 at FF, flat, at a partition's staging register at SS and TT and an SRAM clock pin at FF; run 21: 576.2 ps at SS; run 19: 588.9 ps; run 16: 682.5 ps | run 22, `make clock-report` |
 | Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 85.4 ps at SS, 73.4 at TT, 75.3 at FF (pass), to `u_spine.opening[1]` at SS and a register file counter at TT and FF; run 21: 78.6, 84.4 and 91.0 ps; run 19: 91.7, 103.6 and 112.7 ps | run 22, `make clock-report` |
 | Port clock latency | within 25 ps | each partition within -9.7 to +5.3 ps of its budget (pass) | run 22, `make clock-report` |
-| Hold-buffer area | under 10% | partition alone: 9.51% (10,336 hold cells, 753.7 of 7,927.1 um2, by the clock report's rule, run 26's final partition); over the whole design not measured, since the top of this RTL is not laid out; run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 26 |
+| Hold-buffer area | under 10% | partition alone: 9.51% (10,336 hold cells, 753.7 of 7,927.1 um2, by the clock report's rule, run 26's final partition); over the whole design not measured, since the top of this RTL is not laid out (listed in `signoff/pending`); run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 26 |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass, runs 19 and 20; run 16: 1.53% and 1.69%); run 10, with the thinner grid: 8.04% and 5.91% | runs 16, 18, 19 and 20 |
 | Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
@@ -42,9 +42,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation and the tag-count runs. It takes about 11 minutes on 15 cores.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation, the tag-count runs and the clock report judge's test on made-up sessions. It takes about 11 minutes on 15 cores.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session; the rounds share `flow/part/eco_open.tcl`), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session; the rounds share `flow/part/eco_open.tcl`), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail. `make clock-report-judge` (in CI) runs the clock report's judge on made-up sessions: a hold-buffer share of exactly 10% must fail, since the limit is under 10%, and an SLVT share of exactly 32% must pass.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
