@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition's whole sign-off ends `SIGNOFF PASS txg_part` (run 26, six ECO rounds), with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes. Run 27 built the partition again from synthesis on the committed files and repeated every figure of runs 25 and 26 stage for stage through the sixth ECO round's hold cells (record "Run 27"; that round's route, the final stage and this build's sign-off had not ended when it was written). The top of the current RTL is not laid out to its final stage (run 26 reached its first ECO round's route), so no top sign-off, flat timing, clock report or scan shift simulation has been run on it (see the open items). The layout figures below marked "run 18" and "run 22" are of the RTL before commit `9a4c4c1`: there the partition's whole sign-off ended `SIGNOFF PASS txg_part` (run 18) and the top's `SIGNOFF OPEN txg_top` (run 22), and flat timing and the clock report passed, but that clock report's hold-buffer share (3.58%) left out the ECO's hold cells. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The RTL is the one after commits `9a4c4c1`, `add8600` and `58660a2`, which mend three port defects (record "Run 23"). At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition of this RTL is laid out through six ECO rounds, and its whole sign-off ends `SIGNOFF PASS txg_part` with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes (run 26). The top of this RTL is not laid out to its final stage, so it has no top sign-off, flat timing, clock report or top scan shift simulation. The last top layout that finished is run 22's, of the RTL at commit `d378b45`, before the three mends: its whole sign-off ended `SIGNOFF OPEN txg_top`, open only on the bench's stream rate, and flat timing, the clock report and the scan shift passed. Every top layout figure below is of that layout. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -18,21 +18,21 @@ The design is **not signed off**. At RTL the bench passes every run, with 0.999 
 | Stream rate, each burst returned whole in issue order | 0.9 beats a cycle | 1.000 (pass) | bench `+test=whole_burst`, run 23 |
 | Stream rate at 40, 48 and 64 tags | 0.9 at every count | 0.999 interleaved and 1.000 whole-burst at each count (pass) | `make tag-count`, run 23 |
 | Every half-beat written to staging by edge 6 after its R handshake | edge 6 | 159 of every 1000 halves later, the worst at edge 12 (miss) | `make read-path`, runs 2, 4 and 23 |
-| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | run 26's layout of the current RTL (six ECO rounds): setup +7.38 ps at SS, +135.4 at TT, +185.9 at FF; hold +16.0 ps at SS, +8.9 at TT, +0.3 at FF, on an input port's path (pass; whole run SIGNOFF PASS); on run 18's layout (SLVT tree, two ECO rounds, then setup and slew swaps to SLVT): setup +1.1 ps at SS, +124.1 at TT, +182.1 at FF; hold +19.4 ps at SS, +11.0 at TT, +2.3 at FF (pass; whole run SIGNOFF PASS); run 15 on the LVT tree: setup +13.3 ps, hold +2.0 ps at FF (pass) | runs 15, 18 and 26 |
-| Core clock, top | as above | whole sign-off run 22 (recorded; five ECO rounds, the partitions' branch rebalanced, the late leaves behind a driver of their own, late port registers on a nearer leaf, the long clock wire ahead of those leaves under the tree's rule of double spacing, flavour swaps): setup +3.56 ps at SS, +96.3 at TT, +143.1 at FF; hold +26.4 ps at SS, +15.8 at TT, +9.1 at FF (pass); flat across both levels: setup +1.15 ps at SS (inside the partitions), hold +5.91 ps at FF (pass). Run 21: setup +0.48 ps at SS, hold +5.5 ps at FF; run 19 (recorded): hold -16.4 ps at FF | runs 19 to 22 |
-| Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,910 after synthesis, 53,381 placed with tree, repair and hold cells after two ECO rounds (47,748 before them), 9,203 flops, 40 tags | runs 7 and 15 |
-| Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,139 after synthesis, 11,448 flops | run 3 |
-| Partition utilization | 54% | 59.2% routed after two ECO rounds (sign-off's figure, macros counted; 57.9% without the ECO), outline 131.328 x 259.2 um | runs 7 and 15 |
+| Core clock, partition | 941.18 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps | setup +7.38 ps at SS, +135.4 at TT, +185.9 at FF; hold +16.0 ps at SS, +8.9 at TT, +0.3 at FF, on an input port's path against the port budget (pass; whole sign-off SIGNOFF PASS) | run 26 |
+| Core clock, top | as above | run 22's layout (RTL at `d378b45`), whole sign-off: setup +3.56 ps at SS, +96.3 at TT, +143.1 at FF; hold +26.4 ps at SS, +15.8 at TT, +9.1 at FF (pass); flat across both levels, with run 18's partition: setup +1.15 ps at SS (inside the partitions), hold +5.91 ps at FF (pass) | run 22 |
+| Partition cells | 52,000 planned (26,000 in the requirements' estimate) | 39,692 after synthesis; 53,745 in the final layout with tree, repair and hold cells; 9,203 flops, 40 tags | run 26 |
+| Spine cells | 28,000 planned (14,000 in the requirements' estimate) | 29,093 after synthesis (run 23); 11,448 flops (run 3) | runs 3 and 23 |
+| Partition utilization | 54% | 59.2% routed (sign-off's figure, macros counted) on run 15's layout of the RTL before the mends, outline 131.328 x 259.2 um | runs 7 and 15 |
 | Scan chains per partition | eight of at most 1,200 flops | eight of 1,151 | run 3 |
-| SLVT share | at most 32% of cells | 11.25% of 262,587 standard cells, flat (pass) | run 22, `make clock-report` |
-| Insertion delay | at most 600 ps, flat | 577.1 ps at SS (pass), 455.2 at TT, 392.3 at FF, flat, at a partition's staging register at SS and TT and an SRAM clock pin at FF; run 21: 576.2 ps at SS; run 19: 588.9 ps; run 16: 682.5 ps | run 22, `make clock-report` |
-| Skew | at most 100 ps, flat | flat over 48,178 register and 32 SRAM clock pins: 85.4 ps at SS, 73.4 at TT, 75.3 at FF (pass), to `u_spine.opening[1]` at SS and a register file counter at TT and FF; run 21: 78.6, 84.4 and 91.0 ps; run 19: 91.7, 103.6 and 112.7 ps | run 22, `make clock-report` |
-| Port clock latency | within 25 ps | each partition within -9.7 to +5.3 ps of its budget (pass) | run 22, `make clock-report` |
+| SLVT share | at most 32% of cells | 11.25% of 262,587 standard cells, flat, on run 22's layout (pass) | run 22, `make clock-report` |
+| Insertion delay | at most 600 ps, flat | run 22's layout: 577.1 ps at SS (pass), 455.2 at TT, 392.3 at FF, flat, at a partition's staging register at SS and TT and an SRAM clock pin at FF | run 22, `make clock-report` |
+| Skew | at most 100 ps, flat | run 22's layout, flat over 48,178 register and 32 SRAM clock pins: 85.4 ps at SS, 73.4 at TT, 75.3 at FF (pass), to `u_spine.opening[1]` at SS and a register file counter at TT and FF | run 22, `make clock-report` |
+| Port clock latency | within 25 ps | run 22's layout: each partition within -9.7 to +5.3 ps of its budget (pass) | run 22, `make clock-report` |
 | Hold-buffer area | under 10% | partition alone: 9.51% (10,336 hold cells, 753.7 of 7,927.1 um2, by the clock report's rule, run 26's final partition); over the whole design not measured, since the top of this RTL is not laid out (listed in `signoff/pending`); run 22's 3.58% counted only `repair_timing`'s cells and left out the ECO's hold cells, which the report now counts | runs 22 to 26 |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18; run 15: 0.43%); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (pass, runs 19 and 20; run 16: 1.53% and 1.69%); run 10, with the thinner grid: 8.04% and 5.91% | runs 16, 18, 19 and 20 |
-| Power | | partition 72.0 mW at TT on the bench's workload in sign-off (run 18; run 16: 70.4 mW); 52.2 mW of run 7's 70.1 mW was in the SRAMs | runs 7 and 18 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.47% (3.3 mV), fed at its M6 pins (run 18's layout); top 1.57% on VDD (11.0 mV worst) and 1.75% on VSS (12.3 mV) from bumps at a 50 um pitch, with M7 straps in VDD/VSS pairs and M8 and M9 2 um wide (run 22's layout) (pass) | runs 18 and 22 |
+| Power | | partition 74.1 mW at TT on the bench's workload in sign-off (run 26); top 312.8 mW (run 22's layout) | runs 22 and 26 |
 | Channels between partitions | at most 12 um | 10.8 um, die 336.960 x 537.840 um | runs 3 and 9 |
-| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains holding all 9,203 scan flops, up to 1,151 a chain, 1,478 shift cycles in 91 s, on run 26's sign-off netlist (`make scan-shift-part`; run 19 on run 18's); top: pass on run 22's sign-off netlist, 44 chains with all 48,264 scan flops, 1,478 shift cycles in 569 s beside the flat sessions (`make scan-shift-top`; on runs 19 to 21's netlists too, 922 s on an idle machine, after it had run past its old 1,200 s time-out under load in run 19) | runs 19 to 22 |
+| Scan shift simulation | a shift through every chain on the final netlist | partition: pass, 8 chains holding all 9,203 scan flops, up to 1,151 a chain, 1,478 shift cycles in 91 s, on run 26's sign-off netlist (`make scan-shift-part`); top: pass on run 22's sign-off netlist, 44 chains with all 48,264 scan flops, 1,478 shift cycles in 569 s (`make scan-shift-top`) | runs 22 and 26 |
 | Four-state reset simulation | no control output unknown after reset | pass | `make reset-x`, run 5 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 runs pass; mutants 27 of 30 (18 of 20 control) at the top (run 23) and 27 of 30 (19 of 20) at the partition (run 16). The plan (section "Verification") gives why the others live. | runs 16 and 23 |
 
@@ -67,15 +67,15 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of the current RTL is not finished. The partition passes its whole sign-off after six ECO rounds (record "Run 26"), but its hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; the next build from synthesis would do better to limit fanout at placement. The top was built on run 26's sixth-round views through its detailed route and its first ECO round's route, both with 0 markers (record "Run 26"), in a build folder that did not survive a change of machine; it is built again from synthesis on run 27's partition, then runs through four more ECO rounds, after which come both levels' whole sign-off runs, flat timing, the clock report (with the hold-buffer share over the whole design) and the scan shift simulations. Until then every top layout figure in the table is of the RTL before commit `9a4c4c1`. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The top of this RTL has no final stage, so its whole sign-off, flat timing, the clock report (with the hold-buffer share over the whole design) and the top's scan shift simulation have not run on it. The last layout that finished at the top is run 22's, of the RTL at commit `d378b45`. The partial layout of the current RTL is the flow's at commit `bb1f38e`: the partition through six ECO rounds to its sign-off, and the top from synthesis on the partition's final views (records "Run 26" to "Run 28"). Both levels take longer to build than a working session (see `make signoff` below), and the build folder did not survive a change of machine, so the partition was built again from synthesis. The partition's hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; limiting fanout at placement would serve the next build from synthesis. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
-- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about fourteen hours (the partition with its six ECO rounds about five, run 27; the top about eight, with five ECO rounds whose routes take 95 to 110 minutes each; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
+- `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end: on this machine it takes about fifteen hours (the partition with its six ECO rounds about five and a half, runs 27 and 28; the top about eight and a half, with a detailed route and five ECO routes of 71 to 80 minutes each, run 26; the sign-off runs and project checks about one), longer than a working session, and it goes on from the stages kept in the build folder.
 - The tree stage balances the partitions' branch on placement estimates and by the view's latest register, and its skew trim leaves the reset synchronisers out; the top's ECO rounds and `make top-branch-swap` mend that on extracted parasitics (records "Run 19" to "Run 22"). The tree stage's own fixes were never built, and the branch that held them did not survive a change of machine.
 - Sign-off's routing item holds ruled clock nets to the LEF's spacing, not to their rule's, as it notes. In run 22 the long clock wire under the tree's rule kept 52% of its capacitance coupled, against the model's 33%, because long data wires ran two tracks off on both sides (record "Run 22").
 - Coverage is 100% of lines and branches at both levels and runs in CI.
 - The locked planned sizes (52,000 cells for the partition and 28,000 for the top) are twice the requirements' estimates (26,000 and 14,000). The design is sized against the locked figures, which synthesis meets (39,700 and 29,093 in run 23), and `NUM_TAGS` is 40 so that the partition's flops fit eight scan chains of 1,200.
 - The top's ECO session edits clock nets (delay chains on the partitions' branch, port registers' leaves) before its hold repair, which then reads those nets without extracted wire, as the partition's first round did before run 24. Its rounds put in 22 to 111 hold cells each in runs 19 to 22, against thousands in the partition's first round then, so the effect was small there; it has not been traced on the current RTL's layout.
-- The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The rounds' reports update the timer in full; after legalization the first round reads setup -89.30 ps and hold -35.17 ps, with its split clock leaves' and hold cells' nets not yet extracted, and the later rounds read +10.27 to +11.05 ps (record "Run 27"). The top's ECO rounds report the session's incremental update, which read -1,335.3 ps of setup after the first round's hold cells in run 26.
+- The partition's hold repair takes a pin at the end of a long wire where the setup slack is 150 ps or more, and a hold cell there can be far slower than the repair reckons: in run 25's first round one took 455.5 ps behind 251.5 ps of input slew, and the next round's sizing mended the path. The partition's rounds report after a full update of the timer; after legalization the first round reads setup -89.30 ps and hold -35.17 ps, with its split clock leaves' and hold cells' nets not yet extracted (run 27). The top's ECO rounds report the session's incremental update, which read -1,335.3 ps of setup after the first round's hold cells in run 26.
 - The partition's ECO rounds share their opening and close (`flow/part/eco_open.tcl`), but its constraint and parasitic setup still repeats seven lines of `flow/part/global_route.tcl`, whose change would build the partition again from its global route; it waits for the next build from synthesis.
 - Figures that rest on the SRAM's typical-only Liberty view, such as the drain's read path, are estimates.
