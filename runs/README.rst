@@ -410,13 +410,13 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - "the partition's wide nets split by place, and a hold round that keeps every other wire"
    * - 27
      - ``txg_part`` of run 23's RTL built again from synthesis, its ECO rounds on one shared opening and close
-     - five ECO rounds routed, the sixth round's hold cells placed
-     - +7.41 (sixth round's session)
+     - six ECO rounds routed, final, views, whole sign-off (PASS), scan shift; the top on its views through detailed route
+     - +7.38 (sign-off)
      - 0
-     - -5.69 before the sixth round's cells, +8.00 after (session)
+     - +0.31 at FF (sign-off)
      - 0
      - 0
-     - -
+     - 7,927
      - "the partition built again from synthesis on one shared opening of its ECO rounds"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 26, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
