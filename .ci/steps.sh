@@ -40,6 +40,7 @@ step function_txg_part signoff run signoff/txg_part.toml -j 4 --only lock,design
 step reset_x make reset-x
 step tag_count make tag-count
 step clock_report_judge make clock-report-judge
+step checkpoint_check make checkpoint-check
 
 wait $flow
 read -r flow_passed flow_failed flow_failures <build/ci/flow.result || true

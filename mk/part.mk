@@ -37,6 +37,29 @@ part-final: $(PART_BUILD)/final/txg_part.odb $(PART_BUILD)/final/txg_part.gds $(
 part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.lib $(PART_BUILD)/views/txg_part_ff.lib
 
 PART_SUMS := $(PART_BUILD)/sums
+
+# One routed database of the partition, after its third ECO round (eco3) or
+# its sixth (eco6), is kept in the repository as a checkpoint
+# (checkpoints/txg_part_STAGE.tar.xz, written by flow/common/checkpoint.sh)
+# with the content sums of every source that the stages up to it read and the
+# tools' versions. PART_CHECKPOINT names the stage: the build takes that
+# database instead of building synthesis through that stage, and stops if any
+# of those sources or versions differs from the checkpoint's. With
+# PART_CHECKPOINT= (empty) it builds every stage from synthesis, and
+# make PART_CHECKPOINT= part-checkpoint-STAGE writes the checkpoint from it.
+PART_CHECKPOINT ?= eco3
+PART_CHECKPOINT_ARCHIVE := checkpoints/txg_part_$(PART_CHECKPOINT).tar.xz
+PART_CHECKPOINT_SUMS_eco3 := synth floorplan pdn scan_swap global_place stitch place cts global_route detail_route \
+  extract eco eco_route slew_swap
+PART_CHECKPOINT_SUMS_eco6 := $(PART_CHECKPOINT_SUMS_eco3) eco_fix eco_fanout eco_hold
+.PHONY: part-checkpoint-eco3 part-checkpoint-eco6
+define part_checkpoint
+part-checkpoint-$(1): $(PART_BUILD)/$(1).odb
+	@[ -z "$(PART_CHECKPOINT)" ] || { echo "write a checkpoint with PART_CHECKPOINT= (empty)"; exit 1; }
+	bash flow/common/checkpoint.sh pack checkpoints/txg_part_$(1).tar.xz $$< \
+	  $(foreach s,$(PART_CHECKPOINT_SUMS_$(1)),$(PART_SUMS)/$(s).sum)
+endef
+$(foreach stage,eco3 eco6,$(eval $(call part_checkpoint,$(stage))))
 PART_PLACE_SOURCES := flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)
 
 $(eval $(call content_sum,$(PART_SUMS)/synth.sum,flow/common/synth.tcl flow/common/abc.script flow/common/platform.tcl $(PART_RTL)))
@@ -133,10 +156,15 @@ $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PA
 # (flow/part/eco_route.tcl with ECO_MARKERS)
 $(PART_BUILD)/eco2_slew.spef: $(PART_BUILD)/eco2_slew.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2_slew.log,EXTRACT_FROM=eco2_slew)
+ifeq ($(PART_CHECKPOINT),eco3)
+$(PART_BUILD)/eco3.odb: $(PART_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh
+	bash flow/common/checkpoint.sh restore $(PART_CHECKPOINT_ARCHIVE) $@
+else
 $(PART_BUILD)/eco3_placed.odb: $(PART_BUILD)/eco2_slew.odb $(PART_BUILD)/eco2_slew.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco3.log,ECO_FROM=eco2_slew ECO_NAME=eco3)
 $(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco3_route.log,ECO_NAME=eco3 ECO_MARKERS=$(PART_BUILD)/reports/eco2_route_drc.rpt)
+endif
 
 # A fourth round (eco4) on the third round's route and extraction: the port
 # registers' late clock cells to SLVT and a buffer at the far pins of nets
@@ -171,8 +199,13 @@ $(PART_BUILD)/eco5.spef: $(PART_BUILD)/eco5.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco5.log,EXTRACT_FROM=eco5)
 $(eval $(call content_sum,$(PART_SUMS)/eco_hold.sum,flow/part/eco_hold.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl \
   flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
+ifeq ($(PART_CHECKPOINT),eco6)
+$(PART_BUILD)/eco6.odb: $(PART_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh
+	bash flow/common/checkpoint.sh restore $(PART_CHECKPOINT_ARCHIVE) $@
+else
 $(PART_BUILD)/eco6.odb: $(PART_BUILD)/eco5.odb $(PART_BUILD)/eco5.spef $(PART_SUMS)/eco_hold.sum
 	$(call part_openroad,flow/part/eco_hold.tcl,$(PART_BUILD)/eco6.log)
+endif
 
 # Filler, final database, netlist and parasitics, from the sixth ECO round's
 # route or, with PART_FINAL_FROM=detail_route, eco, eco2, eco2_slew, eco3,

@@ -9,3 +9,10 @@ tag-count:
 # no unknown control output after reset, four-state
 reset-x:
 	bash tests/reset_x/run.sh
+
+# The partition's checkpoint: restored on these sources, refused on a changed
+# source or on other tools' versions
+.PHONY: checkpoint-check
+checkpoint-check: tests/checkpoint/run.sh flow/common/checkpoint.sh $(PART_CHECKPOINT_ARCHIVE)
+	@[ -n "$(PART_CHECKPOINT)" ] || { echo "no checkpoint chosen (PART_CHECKPOINT is empty)"; exit 1; }
+	CHECKPOINT_ARCHIVE=$(PART_CHECKPOINT_ARCHIVE) CHECKPOINT_DATABASE=$(PART_CHECKPOINT).odb bash tests/checkpoint/run.sh

@@ -102,6 +102,44 @@ $$(eval $$(call content_sum,$(TOP_SUMS)/$(1).sum,$(2)))
 $(TOP_SUMS)/$(1).sum: $(filter $(TOP_PART_VIEWS) $(TOP_PART_GDS),$(2))
 endef
 
+# A routed database of the top can be kept in the repository as a checkpoint
+# (checkpoints/txg_top_STAGE.tar.xz, flow/common/checkpoint.sh), with the
+# content sums of every source that the stages up to it read, the partition
+# views' copies among them, and the tools' versions. TOP_CHECKPOINT names the
+# stage (detail_route, eco_route, branch_swap, eco2_route, vt_swap,
+# eco3_route, vt_swap3, eco4_route, vt_swap4, eco5_route or vt_swap5): the
+# build takes that database instead of building synthesis through that
+# stage, and stops if any of those sources or versions differs from the
+# checkpoint's. It is empty by default, and
+# make top-checkpoint-STAGE writes a checkpoint from a build.
+TOP_CHECKPOINT ?=
+TOP_CHECKPOINT_ARCHIVE := checkpoints/txg_top_$(TOP_CHECKPOINT).tar.xz
+TOP_CHECKPOINT_STAGES := detail_route eco_route branch_swap eco2_route vt_swap eco3_route vt_swap3 eco4_route \
+  vt_swap4 eco5_route vt_swap5
+# The stages' sums in build order; a flavour swap after the second reads the
+# vt_swap sum, which comes before it.
+TOP_SUM_ORDER := synth floorplan scan_swap global_place scan_stitch place cts global_route detail_route extract \
+  eco eco_route branch_swap eco2 eco2_route vt_swap eco3 eco3_route eco4 eco4_route eco5 eco5_route
+top_last_sum = $(if $(filter vt_swap3 vt_swap4 vt_swap5,$(1)),$(patsubst vt_swap%,eco%_route,$(1)),$(1))
+# $(call top_sums_upto,LAST,ORDER): the sums in ORDER up to and with LAST
+top_sums_upto = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, \
+  $(call top_sums_upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
+define top_checkpoint
+.PHONY: top-checkpoint-$(1)
+top-checkpoint-$(1): $(TOP_BUILD)/$(1)/txg_top.odb
+	@[ -z "$(TOP_CHECKPOINT)" ] || { echo "write a checkpoint with TOP_CHECKPOINT= (empty)"; exit 1; }
+	bash flow/common/checkpoint.sh pack checkpoints/txg_top_$(1).tar.xz $$< \
+	  $(foreach s,$(call top_sums_upto,$(call top_last_sum,$(1)),$(TOP_SUM_ORDER)),$(TOP_SUMS)/$(s).sum)
+endef
+$(foreach stage,$(TOP_CHECKPOINT_STAGES),$(eval $(call top_checkpoint,$(stage))))
+ifneq ($(TOP_CHECKPOINT),)
+ifeq ($(filter $(TOP_CHECKPOINT),$(TOP_CHECKPOINT_STAGES)),)
+$(error TOP_CHECKPOINT=$(TOP_CHECKPOINT) is not one of $(TOP_CHECKPOINT_STAGES))
+endif
+$(TOP_BUILD)/$(TOP_CHECKPOINT)/txg_top.odb: $(TOP_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh $(TOP_PART_VIEWS)
+	bash flow/common/checkpoint.sh restore $(TOP_CHECKPOINT_ARCHIVE) $@
+endif
+
 # The partition's Liberty view declares txg_part, so each instance stays a black box.
 $(eval $(call top_sum,synth,$(TOP_RTL) $(TOP_PART_LIB) flow/common/synth.tcl flow/common/abc.script \
   flow/common/platform.tcl))
@@ -119,8 +157,10 @@ $(TOP_BUILD)/synth/txg_top.v: $(TOP_SUMS)/synth.sum
 TOP_STAGE_COMMON := $(TOP_PART_VIEWS) $(TOP_COMMON)
 define top_openroad_stage
 $$(eval $$(call top_sum,$(1),flow/top/$(1).tcl $(3) $(TOP_STAGE_COMMON)))
+ifneq ($(1),$(TOP_CHECKPOINT))
 $(TOP_BUILD)/$(1)/txg_top.odb: $(2) $(TOP_SUMS)/$(1).sum
 	$$(call top_stage,$(1))
+endif
 endef
 
 TOP_REPORT := flow/top/stage_report.tcl
@@ -158,43 +198,55 @@ $(TOP_BUILD)/$(1)/txg_top.odb: $(TOP_BUILD)/$(2)/txg_top.odb $(TOP_BUILD)/extrac
 	$$(call top_run,$(1),eco,ECO_FROM=$(2) ECO_NAME=$(1))
 $$(eval $$(call top_sum,$(1)_route,flow/top/eco_route.tcl flow/top/corners.tcl flow/common/eco_route.tcl \
   flow/common/reroute.tcl $(TOP_STAGE_COMMON)))
+ifneq ($(1)_route,$(TOP_CHECKPOINT))
 $(TOP_BUILD)/$(1)_route/txg_top.odb: $(TOP_BUILD)/$(1)/txg_top.odb $(TOP_SUMS)/$(1)_route.sum
 	$$(call top_run,$(1)_route,eco_route,ECO_NAME=$(1))
+endif
 endef
 $(eval $(call top_eco_round,eco,detail_route))
 # The partitions' clock branch balanced by flavour on the first round's route
 # (branch_swap), which keeps every wire; the second round starts from it.
 $(eval $(call top_sum,branch_swap,flow/top/branch_swap.tcl flow/top/corners.tcl flow/top/partition_latency.tcl \
   flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/top/buffer_edit.tcl $(TOP_SDC) $(TOP_STAGE_COMMON)))
+ifneq ($(TOP_CHECKPOINT),branch_swap)
 $(TOP_BUILD)/branch_swap/txg_top.odb: $(TOP_BUILD)/eco_route/txg_top.odb $(TOP_BUILD)/extract/eco_route.spef \
     $(TOP_SUMS)/branch_swap.sum
 	$(call top_run,branch_swap,branch_swap,SWAP_FROM=eco_route)
+endif
 $(eval $(call top_eco_round,eco2,branch_swap))
 # Flavour swaps on the second round's route: cells on paths that miss setup,
 # and drivers of nets over the slew limit, take the SLVT flavour, which keeps
 # every wire (vt_swap)
 $(eval $(call top_sum,vt_swap,flow/top/vt_swap.tcl flow/common/setup_swap.tcl flow/common/slew_report.tcl flow/top/corners.tcl $(TOP_SDC) \
   $(TOP_STAGE_COMMON)))
+ifneq ($(TOP_CHECKPOINT),vt_swap)
 $(TOP_BUILD)/vt_swap/txg_top.odb: $(TOP_BUILD)/eco2_route/txg_top.odb $(TOP_BUILD)/extract/eco2_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap,vt_swap,SWAP_FROM=eco2_route SWAP_NAME=vt_swap)
+endif
 $(eval $(call top_eco_round,eco3,vt_swap))
 # The same swaps on the third round's route (vt_swap3)
+ifneq ($(TOP_CHECKPOINT),vt_swap3)
 $(TOP_BUILD)/vt_swap3/txg_top.odb: $(TOP_BUILD)/eco3_route/txg_top.odb $(TOP_BUILD)/extract/eco3_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap3,vt_swap,SWAP_FROM=eco3_route SWAP_NAME=vt_swap3)
+endif
 # A fourth round on those swaps (eco4: late port registers onto a nearer
 # leaf), and the swaps again on its route (vt_swap4)
 $(eval $(call top_eco_round,eco4,vt_swap3))
+ifneq ($(TOP_CHECKPOINT),vt_swap4)
 $(TOP_BUILD)/vt_swap4/txg_top.odb: $(TOP_BUILD)/eco4_route/txg_top.odb $(TOP_BUILD)/extract/eco4_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap4,vt_swap,SWAP_FROM=eco4_route SWAP_NAME=vt_swap4)
+endif
 # A fifth round on those swaps (eco5: long clock wires take the tree's rule
 # of double spacing), and the swaps again on its route (vt_swap5)
 $(eval $(call top_eco_round,eco5,vt_swap4))
+ifneq ($(TOP_CHECKPOINT),vt_swap5)
 $(TOP_BUILD)/vt_swap5/txg_top.odb: $(TOP_BUILD)/eco5_route/txg_top.odb $(TOP_BUILD)/extract/eco5_route.spef \
     $(TOP_SUMS)/vt_swap.sum
 	$(call top_run,vt_swap5,vt_swap,SWAP_FROM=eco5_route SWAP_NAME=vt_swap5)
+endif
 # The final stage starts from the flavour swaps on the fifth ECO round's
 # route (run 22); TOP_FINAL_FROM set to detail_route, eco_route, eco2_route,
 # vt_swap, eco3_route, vt_swap3, eco4_route, vt_swap4 or eco5_route starts
