@@ -38,28 +38,51 @@ part-views: $(PART_BUILD)/views/txg_part_ss.lib $(PART_BUILD)/views/txg_part_tt.
 
 PART_SUMS := $(PART_BUILD)/sums
 
-# One routed database of the partition, after its third ECO round (eco3) or
-# its sixth (eco6), is kept in the repository as a checkpoint
-# (checkpoints/txg_part_STAGE.tar.xz, written by flow/common/checkpoint.sh)
-# with the content sums of every source that the stages up to it read and the
-# tools' versions. PART_CHECKPOINT names the stage: the build takes that
-# database instead of building synthesis through that stage, and stops if any
-# of those sources or versions differs from the checkpoint's. With
+# One routed database of the partition can be kept in the repository as a
+# checkpoint (checkpoints/txg_part_STAGE.tar.xz, written by
+# flow/common/checkpoint.sh) with the files that the next stages read beside
+# it, the content sums of every source that the stages up to it read, and
+# the tools' versions. PART_CHECKPOINT names the stage (detail_route, eco,
+# eco2, eco2_slew, eco3, eco4, eco5 or eco6): the build takes that database
+# instead of building synthesis through that stage, and stops if any of
+# those sources or versions differs from the checkpoint's. With
 # PART_CHECKPOINT= (empty) it builds every stage from synthesis, and
 # make PART_CHECKPOINT= part-checkpoint-STAGE writes the checkpoint from it.
-PART_CHECKPOINT ?= eco3
+PART_CHECKPOINT ?= detail_route
 PART_CHECKPOINT_ARCHIVE := checkpoints/txg_part_$(PART_CHECKPOINT).tar.xz
-PART_CHECKPOINT_SUMS_eco3 := synth floorplan pdn scan_swap global_place stitch place cts global_route detail_route \
-  extract eco eco_route slew_swap
-PART_CHECKPOINT_SUMS_eco6 := $(PART_CHECKPOINT_SUMS_eco3) eco_fix eco_fanout eco_hold
-.PHONY: part-checkpoint-eco3 part-checkpoint-eco6
+PART_CHECKPOINT_STAGES := detail_route eco eco2 eco2_slew eco3 eco4 eco5 eco6
+# The stages' sums in build order, and the last that each checkpoint's stage reads
+PART_SUM_ORDER := synth floorplan pdn scan_swap global_place stitch place cts global_route detail_route extract \
+  eco eco_route slew_swap eco_fix eco_fanout eco_hold
+part_last_sum = $(or $(PART_LAST_SUM_$(1)),$(1))
+PART_LAST_SUM_eco := eco_route
+PART_LAST_SUM_eco2 := eco_route
+PART_LAST_SUM_eco2_slew := slew_swap
+PART_LAST_SUM_eco3 := slew_swap
+PART_LAST_SUM_eco4 := eco_fix
+PART_LAST_SUM_eco5 := eco_fanout
+PART_LAST_SUM_eco6 := eco_hold
+# The third round's route reads the second route's markers.
+PART_CHECKPOINT_FILES_eco2 := $(PART_BUILD)/reports/eco2_route_drc.rpt
+# $(call sums_upto,LAST,ORDER): the sums in ORDER up to and with LAST
+sums_upto = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, \
+  $(call sums_upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
 define part_checkpoint
+.PHONY: part-checkpoint-$(1)
 part-checkpoint-$(1): $(PART_BUILD)/$(1).odb
 	@[ -z "$(PART_CHECKPOINT)" ] || { echo "write a checkpoint with PART_CHECKPOINT= (empty)"; exit 1; }
-	bash flow/common/checkpoint.sh pack checkpoints/txg_part_$(1).tar.xz $$< \
-	  $(foreach s,$(PART_CHECKPOINT_SUMS_$(1)),$(PART_SUMS)/$(s).sum)
+	bash flow/common/checkpoint.sh pack checkpoints/txg_part_$(1).tar.xz $$< $(PART_CHECKPOINT_FILES_$(1)) -- \
+	  $(foreach s,$(call sums_upto,$(call part_last_sum,$(1)),$(PART_SUM_ORDER)),$(PART_SUMS)/$(s).sum)
 endef
-$(foreach stage,eco3 eco6,$(eval $(call part_checkpoint,$(stage))))
+$(foreach stage,$(PART_CHECKPOINT_STAGES),$(eval $(call part_checkpoint,$(stage))))
+ifneq ($(PART_CHECKPOINT),)
+ifeq ($(filter $(PART_CHECKPOINT),$(PART_CHECKPOINT_STAGES)),)
+$(error PART_CHECKPOINT=$(PART_CHECKPOINT) is not one of $(PART_CHECKPOINT_STAGES))
+endif
+$(PART_BUILD)/$(PART_CHECKPOINT).odb: $(PART_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh
+	bash flow/common/checkpoint.sh restore $(PART_CHECKPOINT_ARCHIVE) $@
+endif
+
 PART_PLACE_SOURCES := flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)
 
 $(eval $(call content_sum,$(PART_SUMS)/synth.sum,flow/common/synth.tcl flow/common/abc.script flow/common/platform.tcl $(PART_RTL)))
@@ -74,9 +97,11 @@ $(PART_BUILD)/synth.v: $(PART_SUMS)/synth.sum
 # from, and its other sources
 define part_stage
 $$(eval $$(call content_sum,$(PART_SUMS)/$(2).sum,flow/part/$(1).tcl $(4)))
+ifneq ($(2),$(PART_CHECKPOINT))
 $(PART_BUILD)/$(2).odb: $(3) $(PART_SUMS)/$(2).sum
 	@mkdir -p $(PART_BUILD)/reports
 	$$(call part_openroad,flow/part/$(1).tcl,$(PART_BUILD)/$(2).log)
+endif
 endef
 
 $(eval $(call part_stage,floorplan,floorplan,$(PART_BUILD)/synth.v,flow/part/pins.tcl $(PART_SETTINGS) $(FLOW_COMMON)))
@@ -133,8 +158,10 @@ $(PART_BUILD)/$(2).spef: $(PART_BUILD)/$(2).odb $(PART_SUMS)/extract.sum
 	$$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_$(2).log,EXTRACT_FROM=$(2))
 $(PART_BUILD)/$(1)_placed.odb: $(PART_BUILD)/$(2).odb $(PART_BUILD)/$(2).spef $(PART_SUMS)/eco.sum
 	$$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/$(1).log,ECO_FROM=$(2) ECO_NAME=$(1))
+ifneq ($(1),$(PART_CHECKPOINT))
 $(PART_BUILD)/$(1).odb: $(PART_BUILD)/$(1)_placed.odb $(PART_SUMS)/eco_route.sum
 	$$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/$(1)_route.log,ECO_NAME=$(1))
+endif
 endef
 $(eval $(call part_eco_round,eco,detail_route))
 $(eval $(call part_eco_round,eco2,eco))
@@ -146,8 +173,10 @@ $(PART_BUILD)/eco2.spef: $(PART_BUILD)/eco2.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2.log,EXTRACT_FROM=eco2)
 $(eval $(call content_sum,$(PART_SUMS)/slew_swap.sum,flow/part/slew_swap.tcl flow/common/setup_swap.tcl flow/common/slew_report.tcl $(PART_FUNC_SDC) \
   $(FLOW_COMMON)))
+ifneq ($(PART_CHECKPOINT),eco2_slew)
 $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PART_SUMS)/slew_swap.sum
 	$(call part_openroad,flow/part/slew_swap.tcl,$(PART_BUILD)/eco2_slew.log,SLEW_FROM=eco2)
+endif
 
 # A third round on the slew swaps' parasitics (eco3): the same session as the
 # others, for the few slew, setup and hold misses that the second round's
@@ -156,10 +185,7 @@ $(PART_BUILD)/eco2_slew.odb: $(PART_BUILD)/eco2.odb $(PART_BUILD)/eco2.spef $(PA
 # (flow/part/eco_route.tcl with ECO_MARKERS)
 $(PART_BUILD)/eco2_slew.spef: $(PART_BUILD)/eco2_slew.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco2_slew.log,EXTRACT_FROM=eco2_slew)
-ifeq ($(PART_CHECKPOINT),eco3)
-$(PART_BUILD)/eco3.odb: $(PART_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh
-	bash flow/common/checkpoint.sh restore $(PART_CHECKPOINT_ARCHIVE) $@
-else
+ifneq ($(PART_CHECKPOINT),eco3)
 $(PART_BUILD)/eco3_placed.odb: $(PART_BUILD)/eco2_slew.odb $(PART_BUILD)/eco2_slew.spef $(PART_SUMS)/eco.sum
 	$(call part_openroad,flow/part/eco.tcl,$(PART_BUILD)/eco3.log,ECO_FROM=eco2_slew ECO_NAME=eco3)
 $(PART_BUILD)/eco3.odb: $(PART_BUILD)/eco3_placed.odb $(PART_BUILD)/eco2.odb $(PART_SUMS)/eco_route.sum
@@ -176,8 +202,10 @@ $(eval $(call content_sum,$(PART_SUMS)/eco_fix.sum,flow/part/eco_fix.tcl flow/pa
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco4_placed.odb: $(PART_BUILD)/eco3.odb $(PART_BUILD)/eco3.spef $(PART_SUMS)/eco_fix.sum
 	$(call part_openroad,flow/part/eco_fix.tcl,$(PART_BUILD)/eco4.log)
+ifneq ($(PART_CHECKPOINT),eco4)
 $(PART_BUILD)/eco4.odb: $(PART_BUILD)/eco4_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco4_route.log,ECO_NAME=eco4)
+endif
 
 # A fifth round (eco5) on the fourth round's route and extraction: nets of 40
 # loads or more with a pin over 200 ps split by place into groups of 24 behind
@@ -189,8 +217,10 @@ $(eval $(call content_sum,$(PART_SUMS)/eco_fanout.sum,flow/part/eco_fanout.tcl f
   $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
 $(PART_BUILD)/eco5_placed.odb: $(PART_BUILD)/eco4.odb $(PART_BUILD)/eco4.spef $(PART_SUMS)/eco_fanout.sum
 	$(call part_openroad,flow/part/eco_fanout.tcl,$(PART_BUILD)/eco5.log)
+ifneq ($(PART_CHECKPOINT),eco5)
 $(PART_BUILD)/eco5.odb: $(PART_BUILD)/eco5_placed.odb $(PART_SUMS)/eco_route.sum
 	$(call part_openroad,flow/part/eco_route.tcl,$(PART_BUILD)/eco5_route.log,ECO_NAME=eco5)
+endif
 
 # A sixth round (eco6) on the fifth round's route and extraction: hold cells
 # at the load pins, and a route of only their nets with every other wire kept,
@@ -199,10 +229,7 @@ $(PART_BUILD)/eco5.spef: $(PART_BUILD)/eco5.odb $(PART_SUMS)/extract.sum
 	$(call part_openroad,flow/part/extract.tcl,$(PART_BUILD)/extract_eco5.log,EXTRACT_FROM=eco5)
 $(eval $(call content_sum,$(PART_SUMS)/eco_hold.sum,flow/part/eco_hold.tcl flow/part/eco_open.tcl flow/common/slew_report.tcl flow/common/eco_repair.tcl \
   flow/common/eco_route.tcl flow/part/layers.tcl $(PART_SETTINGS) $(PART_FUNC_SDC) $(FLOW_COMMON)))
-ifeq ($(PART_CHECKPOINT),eco6)
-$(PART_BUILD)/eco6.odb: $(PART_CHECKPOINT_ARCHIVE) flow/common/checkpoint.sh
-	bash flow/common/checkpoint.sh restore $(PART_CHECKPOINT_ARCHIVE) $@
-else
+ifneq ($(PART_CHECKPOINT),eco6)
 $(PART_BUILD)/eco6.odb: $(PART_BUILD)/eco5.odb $(PART_BUILD)/eco5.spef $(PART_SUMS)/eco_hold.sum
 	$(call part_openroad,flow/part/eco_hold.tcl,$(PART_BUILD)/eco6.log)
 endif

@@ -15,4 +15,4 @@ reset-x:
 .PHONY: checkpoint-check
 checkpoint-check: tests/checkpoint/run.sh flow/common/checkpoint.sh $(PART_CHECKPOINT_ARCHIVE)
 	@[ -n "$(PART_CHECKPOINT)" ] || { echo "no checkpoint chosen (PART_CHECKPOINT is empty)"; exit 1; }
-	CHECKPOINT_ARCHIVE=$(PART_CHECKPOINT_ARCHIVE) CHECKPOINT_DATABASE=$(PART_CHECKPOINT).odb bash tests/checkpoint/run.sh
+	CHECKPOINT_ARCHIVE=$(PART_CHECKPOINT_ARCHIVE) CHECKPOINT_TARGET=$(PART_BUILD)/$(PART_CHECKPOINT).odb bash tests/checkpoint/run.sh

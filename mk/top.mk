@@ -121,15 +121,12 @@ TOP_CHECKPOINT_STAGES := detail_route eco_route branch_swap eco2_route vt_swap e
 TOP_SUM_ORDER := synth floorplan scan_swap global_place scan_stitch place cts global_route detail_route extract \
   eco eco_route branch_swap eco2 eco2_route vt_swap eco3 eco3_route eco4 eco4_route eco5 eco5_route
 top_last_sum = $(if $(filter vt_swap3 vt_swap4 vt_swap5,$(1)),$(patsubst vt_swap%,eco%_route,$(1)),$(1))
-# $(call top_sums_upto,LAST,ORDER): the sums in ORDER up to and with LAST
-top_sums_upto = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, \
-  $(call top_sums_upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
 define top_checkpoint
 .PHONY: top-checkpoint-$(1)
 top-checkpoint-$(1): $(TOP_BUILD)/$(1)/txg_top.odb
 	@[ -z "$(TOP_CHECKPOINT)" ] || { echo "write a checkpoint with TOP_CHECKPOINT= (empty)"; exit 1; }
-	bash flow/common/checkpoint.sh pack checkpoints/txg_top_$(1).tar.xz $$< \
-	  $(foreach s,$(call top_sums_upto,$(call top_last_sum,$(1)),$(TOP_SUM_ORDER)),$(TOP_SUMS)/$(s).sum)
+	bash flow/common/checkpoint.sh pack checkpoints/txg_top_$(1).tar.xz $$< -- \
+	  $(foreach s,$(call sums_upto,$(call top_last_sum,$(1)),$(TOP_SUM_ORDER)),$(TOP_SUMS)/$(s).sum)
 endef
 $(foreach stage,$(TOP_CHECKPOINT_STAGES),$(eval $(call top_checkpoint,$(stage))))
 ifneq ($(TOP_CHECKPOINT),)

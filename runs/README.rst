@@ -418,5 +418,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - 7,927
      - "the partition built again from synthesis on one shared opening of its ECO rounds"
+   * - 28
+     - ``txg_part`` of run 23's RTL built again from synthesis on a slower machine; its detailed route kept as a checkpoint
+     - detailed route, the first ECO round's session
+     - +7.66 (detailed route's extraction, first round's session)
+     - 0
+     - -62.33 (worst of SS and FF, the same session)
+     - 0
+     - 0
+     - -
+     - "the partition built again to its detailed route on a slower machine, and kept as a checkpoint"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 26, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).

@@ -1,15 +1,18 @@
 #!/bin/bash
-# Stage checkpoints. A checkpoint is one stage's database, compressed, with
-# the content sums of every source that the stages up to it read (the build
-# folder's sums files) and the versions of the tools that made it. It lets a
-# build go on from that stage in a new build folder; restore refuses it when
-# a source or a tool differs from the one it was made with.
+# Stage checkpoints. A checkpoint is one stage's database and the files that
+# the next stages read beside it, compressed, with the content sums of every
+# source that the stages up to it read (the build folder's sums files) and
+# the versions of the tools that made it. It lets a build go on from that
+# stage in a new build folder; restore refuses it when a source or a tool
+# differs from the one it was made with.
 #
-#   checkpoint.sh pack ARCHIVE DATABASE SUMS_FILE...
-#   checkpoint.sh restore ARCHIVE DATABASE
+#   checkpoint.sh pack ARCHIVE FILE... -- SUMS_FILE...
+#   checkpoint.sh restore ARCHIVE TARGET [ROOT]
 #
-# Sums files hold sha256sum lines with paths from the repository's root, and
-# both commands run there.
+# FILE and TARGET are paths from the repository's root, where both commands
+# run; restore writes every FILE of the archive under ROOT (default: the
+# root itself) and fails unless TARGET is one of them. Sums files hold
+# sha256sum lines with paths from the root.
 set -euo pipefail
 
 versions() {
@@ -18,39 +21,48 @@ versions() {
 }
 
 pack() {
-  local archive=$1 database=$2
-  shift 2
+  local archive=$1
+  shift
+  local files=()
+  while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    files+=("$1")
+    shift
+  done
+  [ "${1:-}" = "--" ] || { echo "checkpoint: no -- before the sums files" >&2; exit 1; }
+  shift
+  [ ${#files[@]} -gt 0 ] || { echo "checkpoint: no files given" >&2; exit 1; }
   [ $# -gt 0 ] || { echo "checkpoint: no sums files given" >&2; exit 1; }
-
   work=$(mktemp -d)
   trap 'rm -rf "$work"' EXIT
-  mkdir -p "$work/sums"
+  mkdir -p "$work/sums" "$work/files"
   for sum in "$@"; do
     [ -s "$sum" ] || { echo "checkpoint: missing sums file $sum" >&2; exit 1; }
     # Every source must still hold the content that the stage was built from.
     sha256sum --check --quiet "$sum" || { echo "checkpoint: a source changed since $sum" >&2; exit 1; }
     cp "$sum" "$work/sums/"
   done
-  cp "$database" "$work/$(basename "$database")"
+  for file in "${files[@]}"; do
+    case "$file" in /*|*..*) echo "checkpoint: $file is not a path from the root" >&2; exit 1 ;; esac
+    [ -s "$file" ] || { echo "checkpoint: missing file $file" >&2; exit 1; }
+    mkdir -p "$work/files/$(dirname "$file")"
+    cp "$file" "$work/files/$file"
+  done
   versions > "$work/versions.txt"
   echo "commit $(git rev-parse HEAD 2>/dev/null || echo unknown)" > "$work/made_at.txt"
   mkdir -p "$(dirname "$archive")"
   tar -C "$work" --sort=name --owner=0 --group=0 --numeric-owner --mtime=@0 -cf - . \
     | xz -T 4 -6 > "$archive.new"
   mv "$archive.new" "$archive"
-  echo "checkpoint: $archive, $(stat -c %s "$archive") bytes, $(ls "$work/sums" | wc -l) sums files"
+  echo "checkpoint: $archive, $(stat -c %s "$archive") bytes, ${#files[@]} files, $# sums files"
 }
 
 restore() {
-  local archive=$1 database=$2
+  local archive=$1 target=$2 root=${3:-.}
   [ -s "$archive" ] || { echo "checkpoint: no archive $archive" >&2; exit 1; }
-
   work=$(mktemp -d)
   trap 'rm -rf "$work"' EXIT
   xz -dc "$archive" | tar -C "$work" -xf -
-  local name
-  name=$(basename "$database")
-  [ -s "$work/$name" ] || { echo "checkpoint: $archive holds no $name" >&2; exit 1; }
+  [ -s "$work/files/$target" ] || { echo "checkpoint: $archive holds no $target" >&2; exit 1; }
   [ -s "$work/versions.txt" ] || { echo "checkpoint: $archive holds no tool versions" >&2; exit 1; }
   if ! diff <(versions) "$work/versions.txt" >&2; then
     echo "checkpoint: the tools differ from those that made $archive" >&2
@@ -69,14 +81,21 @@ restore() {
     echo "checkpoint: $archive does not match these sources; build from the start instead" >&2
     exit 1
   fi
-  mkdir -p "$(dirname "$database")"
-  mv "$work/$name" "$database.new"
-  mv "$database.new" "$database"
-  echo "checkpoint: $database from $archive ($(cat "$work/made_at.txt"), $count sums files match)"
+  # The target last, so that it is newer than the files beside it.
+  local files
+  files=$(cd "$work/files" && find . -type f ! -path "./$target" | sed 's|^\./||' | sort)
+  for file in $files $target; do
+    mkdir -p "$root/$(dirname "$file")"
+    mv "$work/files/$file" "$root/$file.new"
+    mv "$root/$file.new" "$root/$file"
+  done
+  echo "checkpoint: $root/$target and $(echo $files | wc -w) other files from $archive" \
+    "($(cat "$work/made_at.txt"), $count sums files match)"
 }
 
 case "${1:-}" in
-  pack) shift; [ $# -ge 3 ] || { echo "usage: $0 pack ARCHIVE DATABASE SUMS_FILE..." >&2; exit 2; }; pack "$@" ;;
-  restore) shift; [ $# -eq 2 ] || { echo "usage: $0 restore ARCHIVE DATABASE" >&2; exit 2; }; restore "$@" ;;
+  pack) shift; [ $# -ge 4 ] || { echo "usage: $0 pack ARCHIVE FILE... -- SUMS_FILE..." >&2; exit 2; }; pack "$@" ;;
+  restore) shift; [ $# -ge 2 ] && [ $# -le 3 ] || { echo "usage: $0 restore ARCHIVE TARGET [ROOT]" >&2; exit 2; }
+    restore "$@" ;;
   *) echo "usage: $0 pack|restore ..." >&2; exit 2 ;;
 esac
