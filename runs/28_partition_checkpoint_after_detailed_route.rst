@@ -6,7 +6,7 @@ No build folder of runs 26 and 27 survived a change of machine, and a build of b
 The machine
 -----------
 
-This run's machine (15 cores of an Intel Xeon at 2.00 GHz) took 2.2 times run 27's time for the detailed route at the same eight threads. Every result that the build printed up to the first ECO round's session is run 27's.
+This run's machine (15 cores of an Intel Xeon at 2.00 GHz) took 2.2 times run 27's time for the detailed route at the same eight threads. Every result that the build printed up to the second ECO round's session is run 27's; the first round's route took 2.6 times run 27's time.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,12 @@ This run's machine (15 cores of an Intel Xeon at 2.00 GHz) took 2.2 times run 27
    * - first round's session
      - 249 s; before it setup +7.66 ps, hold -62.33 ps, 72 pins over the slew limit; after legalization -89.30 ps, -35.17 ps
      - the same figures
+   * - first round's route
+     - 5,718 s, 0 markers, 500,157 um
+     - 2,216 s, 0 markers, 500,157 um
+   * - second round's session
+     - 225 s; before it setup -261.02 ps, hold -15.40 ps; after legalization +10.27 ps, +8.01 ps
+     - the same figures
 
 The checkpoint
 --------------
@@ -41,4 +47,4 @@ The checkpoint
 Not run here
 ------------
 
-The partition's six ECO rounds from this build (the first round's route was running when the working session's landing was due), its final stage, views, sign-off and scan shift; the whole top. A route of the first round on this machine would take about an hour and a quarter, at the ratio above.
+The second to sixth ECO rounds' routes from this build (the second was running when the working session's landing was due), its final stage, views, sign-off and scan shift; the whole top. The checkpoint holds the detailed route, not the first round's route, which ended after the checkpoint's commit had passed CI.
