@@ -48,7 +48,9 @@ SIGNOFF_STEPS := \
   "$(MAKE) scan-shift-part" \
   "$(MAKE) scan-shift-top"
 
-signoff: part-final part-views top-final top-gds
+# The sign-off reads each level's synthesis netlist, which a build from a
+# checkpoint has not made.
+signoff: part-synth part-final part-views top-synth top-final top-gds
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

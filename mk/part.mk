@@ -14,8 +14,10 @@ export QT_QPA_PLATFORM := offscreen
 
 # One OpenROAD session: script, log and environment. It prints its run time,
 # and the log's end when it fails. The log takes the session's own output,
-# which -log would leave unflushed when a script stops on an error.
-part_openroad = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
+# which -log would leave unflushed when a script stops on an error. Every
+# stage may write to the reports folder, which a build that starts from a
+# checkpoint has not made.
+part_openroad = mkdir -p $(dir $(2)) $(PART_BUILD)/reports && start=$$(date +%s) && \
   $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   && echo "$(1): $$(($$(date +%s) - start)) s" || (tail -n 30 $(2); exit 1)
 
@@ -62,7 +64,11 @@ PART_LAST_SUM_eco3 := slew_swap
 PART_LAST_SUM_eco4 := eco_fix
 PART_LAST_SUM_eco5 := eco_fanout
 PART_LAST_SUM_eco6 := eco_hold
-# The third round's route reads the second route's markers.
+# Files that later steps read beside a checkpoint's database: at every stage
+# the scan stitch's log, whose chain lengths the scan shift simulation
+# compares, and after the second round its route's markers, which the third
+# round's route reads.
+PART_CHECKPOINT_FILES := $(PART_BUILD)/stitch.log
 PART_CHECKPOINT_FILES_eco2 := $(PART_BUILD)/reports/eco2_route_drc.rpt
 # $(call sums_upto,LAST,ORDER): the sums in ORDER up to and with LAST
 sums_upto = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, \
@@ -71,7 +77,7 @@ define part_checkpoint
 .PHONY: part-checkpoint-$(1)
 part-checkpoint-$(1): $(PART_BUILD)/$(1).odb
 	@[ -z "$(PART_CHECKPOINT)" ] || { echo "write a checkpoint with PART_CHECKPOINT= (empty)"; exit 1; }
-	bash flow/common/checkpoint.sh pack checkpoints/txg_part_$(1).tar.xz $$< $(PART_CHECKPOINT_FILES_$(1)) -- \
+	bash flow/common/checkpoint.sh pack checkpoints/txg_part_$(1).tar.xz $$< $(PART_CHECKPOINT_FILES) $(PART_CHECKPOINT_FILES_$(1)) -- \
 	  $(foreach s,$(call sums_upto,$(call part_last_sum,$(1)),$(PART_SUM_ORDER)),$(PART_SUMS)/$(s).sum)
 endef
 $(foreach stage,$(PART_CHECKPOINT_STAGES),$(eval $(call part_checkpoint,$(stage))))
@@ -99,7 +105,6 @@ define part_stage
 $$(eval $$(call content_sum,$(PART_SUMS)/$(2).sum,flow/part/$(1).tcl $(4)))
 ifneq ($(2),$(PART_CHECKPOINT))
 $(PART_BUILD)/$(2).odb: $(3) $(PART_SUMS)/$(2).sum
-	@mkdir -p $(PART_BUILD)/reports
 	$$(call part_openroad,flow/part/$(1).tcl,$(PART_BUILD)/$(2).log)
 endif
 endef

@@ -121,11 +121,14 @@ TOP_CHECKPOINT_STAGES := detail_route eco_route branch_swap eco2_route vt_swap e
 TOP_SUM_ORDER := synth floorplan scan_swap global_place scan_stitch place cts global_route detail_route extract \
   eco eco_route branch_swap eco2 eco2_route vt_swap eco3 eco3_route eco4 eco4_route eco5 eco5_route
 top_last_sum = $(if $(filter vt_swap3 vt_swap4 vt_swap5,$(1)),$(patsubst vt_swap%,eco%_route,$(1)),$(1))
+# The scan stitch's chain table, which the scan shift simulation compares,
+# goes beside every checkpoint's database.
+TOP_CHECKPOINT_FILES := $(TOP_BUILD)/scan_chains.rpt
 define top_checkpoint
 .PHONY: top-checkpoint-$(1)
 top-checkpoint-$(1): $(TOP_BUILD)/$(1)/txg_top.odb
 	@[ -z "$(TOP_CHECKPOINT)" ] || { echo "write a checkpoint with TOP_CHECKPOINT= (empty)"; exit 1; }
-	bash flow/common/checkpoint.sh pack checkpoints/txg_top_$(1).tar.xz $$< -- \
+	bash flow/common/checkpoint.sh pack checkpoints/txg_top_$(1).tar.xz $$< $(TOP_CHECKPOINT_FILES) -- \
 	  $(foreach s,$(call sums_upto,$(call top_last_sum,$(1)),$(TOP_SUM_ORDER)),$(TOP_SUMS)/$(s).sum)
 endef
 $(foreach stage,$(TOP_CHECKPOINT_STAGES),$(eval $(call top_checkpoint,$(stage))))

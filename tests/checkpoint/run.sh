@@ -1,12 +1,14 @@
 #!/bin/bash
 # A partition checkpoint: restore must give its database on these sources
-# and tools, and must refuse it after one source line changes and when the
-# tools' versions differ. CHECKPOINT_ARCHIVE and CHECKPOINT_TARGET (the
-# database's path from the root) name the checkpoint.
+# and tools, with every file that later steps read beside it, and must
+# refuse it after one source line changes and when the tools' versions
+# differ. CHECKPOINT_ARCHIVE and CHECKPOINT_TARGET (the database's path from
+# the root) name the checkpoint, and CHECKPOINT_FILES the files beside it.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 archive=${CHECKPOINT_ARCHIVE:?the checkpoint archive}
 target=${CHECKPOINT_TARGET:?the checkpoint database}
+files=${CHECKPOINT_FILES:?the files beside the checkpoint database}
 script=flow/common/checkpoint.sh
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -14,7 +16,10 @@ trap 'rm -rf "$work"' EXIT
 # 1. These sources: the database comes back, under a folder of its own.
 bash $script restore "$archive" "$target" "$work/good"
 [ -s "$work/good/$target" ] || { echo "FAIL restore gave no database"; exit 1; }
-echo "PASS restore on these sources"
+for file in $files; do
+  [ -s "$work/good/$file" ] || { echo "FAIL restore gave no $file, which a later step reads"; exit 1; }
+done
+echo "PASS restore on these sources, with $(echo $files | wc -w) files beside the database"
 
 # 2. One source changed, in a copy of the tracked files: restore must fail.
 mkdir -p "$work/tree"
