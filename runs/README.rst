@@ -428,5 +428,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - -
      - "the partition built again to its detailed route on a slower machine, and kept as a checkpoint"
+   * - 29
+     - ``txg_part`` of run 23's RTL by ``make signoff`` from a clean clone, on its checkpoint
+     - the first ECO round's session, then its route
+     - -89.30 (first round's session, after legalization)
+     -
+     - -35.17 (the same session)
+     - -
+     - -
+     - -
+     - "make signoff from a clean clone, on the partition's checkpoint"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 26, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).

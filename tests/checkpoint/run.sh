@@ -19,7 +19,7 @@ bash $script restore "$archive" "$target" "$work/good"
 for file in $files; do
   [ -s "$work/good/$file" ] || { echo "FAIL restore gave no $file, which a later step reads"; exit 1; }
 done
-echo "PASS restore on these sources, with $(echo $files | wc -w) files beside the database"
+echo "PASS restore on these sources, with the files beside the database: $files"
 
 # 2. One source changed, in a copy of the tracked files: restore must fail.
 mkdir -p "$work/tree"
