@@ -49,8 +49,13 @@ SIGNOFF_STEPS := \
   "$(MAKE) scan-shift-top"
 
 # The sign-off reads each level's synthesis netlist, which a build from a
-# checkpoint has not made.
-signoff: part-synth part-final part-views top-synth top-final top-gds
+# checkpoint has not made. The top is built in a make of its own after the
+# partition's, since its view copies fall back to provisional views, drawn
+# from the partition's floorplan, when the partition's own are missing, and
+# make -j would otherwise start both levels at once.
+signoff:
+	$(MAKE) part-synth part-final part-views
+	$(MAKE) top-synth top-final top-gds
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

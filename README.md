@@ -44,7 +44,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the partition's flow through global placement with the floorplan and scan check (and that check on a design with one SRAM turned over, where it must fail), the top's synthesis, `signoff run --early` at both levels, the four-state reset simulation, the tag-count runs, the clock report judge's test on made-up sessions and the partition checkpoint's test. On run 28's machine (15 cores) it took 39 minutes from a clean clone, beside a partition route.
 
-Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session; the rounds share `flow/part/eco_open.tcl`), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels' synthesis netlists, which the sign-off reads, and both levels to GDS, and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it does not write `runs/signoff.csv`, and it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail. `make PART_CHECKPOINT= part-checkpoint-STAGE` writes a checkpoint of the partition from a build, for a routed stage from `detail_route` to `eco6`: the stage's database and the files that later steps read beside it (at every stage the scan stitch's log, whose chain lengths the scan shift simulation compares; at `eco2` that route's markers, which the third round's route reads), the content sums of every source that the stages up to it read, and the OpenROAD and Yosys versions, in `checkpoints/txg_part_STAGE.tar.xz` (`flow/common/checkpoint.sh`). `PART_CHECKPOINT` names the checkpoint that the partition's build takes instead of building synthesis through that stage, `detail_route` by default; the restore stops if any of those sources or versions differs from the checkpoint's, and `PART_CHECKPOINT=` (empty) builds the partition from synthesis. `make top-checkpoint-STAGE` and `TOP_CHECKPOINT=STAGE` do the same for the top's routed stages (`detail_route` to `vt_swap5`), with the top's scan chain table beside the database, and sums that cover the partition views they were built on; the top keeps no checkpoint, and `TOP_CHECKPOINT` is empty by default. `make checkpoint-check` (in CI) restores the partition's checkpoint, must find the files beside its database, and must see the restore refuse it after one line of `rtl/part/drain.sv` changes and when another OpenROAD version is recorded. `make clock-report-judge` (in CI) runs the clock report's judge on made-up sessions: a hold-buffer share of exactly 10% must fail, since the limit is under 10%, and an SLVT share of exactly 32% must pass.
+Other targets: `make bench` (lock, design and bench at both levels), `make model` (the Murphi models, outside CI, needs Debian's `rumur`), `make part-place` and `make top-place` (each level through global placement; results in `build/part/` and `build/top/`), `make part-cts`, `make part-route`, `make part-eco` (the timing ECO's first round on the routed partition: slew repaired by resizing drivers and setup by sizing, hold cells at the load pins at SS and FF, then clock leaves split, only the new and changed cells legalized, and every net routed again along the kept guides), `make part-eco2` (the second round, from the first round's route, with no clock split of its own), `make part-eco3` (swaps to SLVT on the second round's route of cells on setup misses and of drivers of nets over the slew limit, then a third round on their extraction, whose route first gives the nets at the second route's markers a new global route), `make part-eco4` (a fourth round on the third round's route: the clock cells ahead of port registers more than 40 ps after the port registers' mean at SS take the SLVT flavour, nets whose far pins are over 300 ps get a buffer at those pins' centre, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco5` (a fifth round on the fourth round's route: each signal net of 40 loads or more with a pin over 200 ps is split by place into groups of at most 24 loads behind a buffer each, the drivers of pins over 250 ps take larger drives, then setup sizing and hold cells, and the route of every net along the kept guides), `make part-eco6` (a sixth round on the fifth round's route: hold cells at the load pins under 8 ps of hold, and a detailed route of only their nets, every other wire kept, in one session; the rounds share `flow/part/eco_open.tcl`), `make part-final` (filler, netlist, SPEF and GDS in `build/part/final/`, from the sixth round's route; `PART_FINAL_FROM=detail_route`, `eco`, `eco2`, `eco2_slew`, `eco3`, `eco4` or `eco5` starts it from that stage instead) and `make part-views` (Liberty at SS, TT and FF, one corner a session, and the abstract), `make top-cts`, `make top-global-route`, `make top-eco` and `make top-eco-route` (the first round of the top's incremental timing ECO on its routed database and the route of every net along the kept guides), `make top-eco2` and `make top-eco2-route` (the second round, from the first round's route: registers whose clock pin sees more than 60 ps of slew move toward their leaf buffer, hold buffers on setup misses whose endpoints keep 10 ps of hold without them come out, clock gates whose enable misses setup take the SLVT flavour, then the first round's repairs, with hold cells only where the setup slack also covers the cell's own delay), `make top-vt-swap` (flavour swaps on the second round's route, which keep every wire: the skew trim's buffers ahead of clock gates whose enable misses setup to RVT, cells on setup misses and drivers of nets over the slew limit to SLVT), `make top-eco3`, `make top-eco3-route` and `make top-vt-swap3` (a third round from the flavour swaps, its route, and the same swaps on it; from this round on, the latest port register's leaf buffers, where a long wire makes them late, get a driver of their own at their centre, and registers whose clock pin sees more than 60 ps of slew stay in place behind a clock buffer of their own at their centre), `make top-eco4`, `make top-eco4-route` and `make top-vt-swap4` (a fourth round from those swaps, its route, and the swaps on it; from this round on, a port register more than 40 ps after the mean at SS takes its clock from the nearest leaf within 30 um that comes within 20 ps of the mean and hangs below the same clock gate or port), `make top-eco5`, `make top-eco5-route` and `make top-vt-swap5` (a fifth round, in which a long clock wire without a non-default rule whose far loads see more than 150 ps of slew takes the tree's rule of double spacing), `make top-final` (from `vt_swap5`; `TOP_FINAL_FROM=detail_route`, `eco_route`, `eco2_route`, `vt_swap`, `eco3_route`, `vt_swap3`, `eco4_route`, `vt_swap4` or `eco5_route` starts it from an earlier stage) and `make top-gds`. `make signoff` builds both levels' synthesis netlists, which the sign-off reads, and both levels to GDS, the partition first and the top after it in a make of its own (so that `make -j` does not start the top on provisional partition views), and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations; it does not write `runs/signoff.csv`, and it has not been run from a clean checkout to its end (see the open items). `make clock-report-hold-rule` checks the clock report's rule for hold buffers on ten named cases, and a rule that knows only `repair_timing`'s names, which must fail. `make PART_CHECKPOINT= part-checkpoint-STAGE` writes a checkpoint of the partition from a build, for a routed stage from `detail_route` to `eco6`: the stage's database and the files that later steps read beside it (at every stage the scan stitch's log, whose chain lengths the scan shift simulation compares; at `eco2` that route's markers, which the third round's route reads), the content sums of every source that the stages up to it read, and the OpenROAD and Yosys versions, in `checkpoints/txg_part_STAGE.tar.xz` (`flow/common/checkpoint.sh`). `PART_CHECKPOINT` names the checkpoint that the partition's build takes instead of building synthesis through that stage, `detail_route` by default; the restore stops if any of those sources or versions differs from the checkpoint's, and `PART_CHECKPOINT=` (empty) builds the partition from synthesis. `make top-checkpoint-STAGE` and `TOP_CHECKPOINT=STAGE` do the same for the top's routed stages (`detail_route` to `vt_swap5`), with the top's scan chain table beside the database, and sums that cover the partition views they were built on; the top keeps no checkpoint, and `TOP_CHECKPOINT` is empty by default. `make checkpoint-check` (in CI) restores the partition's checkpoint, must find the files beside its database, and must see the restore refuse it after one line of `rtl/part/drain.sv` changes and when another OpenROAD version is recorded. `make clock-report-judge` (in CI) runs the clock report's judge on made-up sessions: a hold-buffer share of exactly 10% must fail, since the limit is under 10%, and an SLVT share of exactly 32% must pass.
 
 The project needs the machine's `signoff` command (its sign-off, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs what Debian serves and stops if one of the others is missing.
 
