@@ -81,12 +81,15 @@ restore() {
     echo "checkpoint: $archive does not match these sources; build from the start instead" >&2
     exit 1
   fi
-  # The target last, so that it is newer than the files beside it.
+  # The archive keeps no dates, so each file is dated now, and the target
+  # last, so that it is newer than the archive and the files beside it and
+  # make does not restore it again.
   local files
   files=$(cd "$work/files" && find . -type f ! -path "./$target" | sed 's|^\./||' | sort)
   for file in $files $target; do
     mkdir -p "$root/$(dirname "$file")"
     mv "$work/files/$file" "$root/$file.new"
+    touch "$root/$file.new"
     mv "$root/$file.new" "$root/$file"
   done
   echo "checkpoint: $root/$target and $(echo $files | wc -w) other files from $archive" \

@@ -21,9 +21,11 @@ file mkdir $output_dir
 read_db $build_dir/$from/txg_top.odb
 
 # Partitions from the current abstract
-# The partition's own ECO routes every net again, so its obstructions in the
-# M6 bands change. The instances take the new abstract's master, read as a
-# library of its own name beside the old one.
+# The instances take the abstract's master, read as a library of its own
+# name beside the one they were placed with. From the second round on the
+# database already holds that library, so read_lef only warns and the
+# instances keep the abstract that the first round read. Within one build
+# that is the same file, since every stage's sum covers the views.
 file copy -force $::env(PART_LEF) $output_dir/txg_part_views.lef
 read_lef -library $output_dir/txg_part_views.lef
 set partition_master [[[ord::get_db] findLib txg_part_views] findMaster txg_part]
