@@ -35,9 +35,26 @@ The build
    * - first round's session
      - 211 s; before it setup +7.66 ps, hold -62.33 ps, 72 pins over the slew limit; after slew and setup repair +10.70 ps, -65.57 ps, 0 pins; after legalization -89.30 ps, -35.17 ps: the figures of runs 27 and 28
    * - first round's route
-     - running when this record was written
+     - 4,492 s, 0 markers, 500,157 um
+   * - second round's session
+     - 157 s; before it setup -261.02 ps, hold -15.40 ps; 737 hold cells (707, 26, 4); 917 cells new or changed; after legalization +10.27 ps, +8.01 ps
+   * - second round's route
+     - 4,269 s, 0 markers, 499,221 um
+   * - slew swaps
+     - 147 s, 5 drivers to SLVT, and 1 cell on a setup miss (a hold cell) to SLVT
+   * - third round's session
+     - 141 s; before it +2.69 ps, -12.79 ps; 62 hold cells (53, 7, 2); 88 cells; after legalization +11.05 ps, +8.03 ps
+   * - third round's route
+     - 4,568 s, 0 markers, 499,230 um
+
+Each figure is run 27's. The routes took 71 to 76 minutes each, against run 28's 95 minutes for the first round's route on the same kind of machine; this run's first route overlapped a CI run for half an hour.
+
+The third round's route as the checkpoint
+-----------------------------------------
+
+``checkpoints/txg_part_eco3.tar.xz`` (10,637,176 bytes) holds the third round's routed database, the stitch log, and the sums files of synthesis through the slew swaps, which equal those of the detailed route's checkpoint where both have them. It is the default checkpoint now, so a new build folder starts at the third round's extraction. Restored in a new clone with ``make part-eco3``, it gave a database equal byte for byte to this build's, and a second ``make part-eco3`` had nothing to do. The first restore had dated its files from the archive (1970), older than the archive itself, so make would have restored the database again on every run; restore now dates them at the time it writes them. ``make checkpoint-check`` passed on it. The detailed route's checkpoint stays beside it.
 
 Not run here
 ------------
 
-The first round's route to its end, the second to sixth rounds, the partition's final stage, views, sign-off and scan shift, the whole top, the top's sign-off, flat timing, the clock report and the top's scan shift. On this machine they take far longer than a working session.
+The fourth to sixth rounds, the partition's final stage, views, sign-off and scan shift, the whole top, the top's sign-off, flat timing, the clock report and the top's scan shift. The build went on into the fourth round after the checkpoint was taken.

@@ -429,13 +429,13 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - -
      - "the partition built again to its detailed route on a slower machine, and kept as a checkpoint"
    * - 29
-     - ``txg_part`` of run 23's RTL by ``make signoff`` from a clean clone, on its checkpoint
-     - the first ECO round's session, then its route
-     - -89.30 (first round's session, after legalization)
-     -
-     - -35.17 (the same session)
-     - -
-     - -
+     - ``txg_part`` of run 23's RTL by ``make signoff`` from a clean clone, on its detailed route's checkpoint
+     - the first three ECO rounds routed; the third round's route kept as a checkpoint
+     - +11.05 (third round's session, after legalization)
+     - 0
+     - +8.03 (the same session)
+     - 0
+     - 0
      - -
      - "make signoff from a clean clone, on the partition's checkpoint"
 
