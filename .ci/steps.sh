@@ -41,6 +41,7 @@ step reset_x make reset-x
 step tag_count make tag-count
 step clock_report_judge make clock-report-judge
 step checkpoint_check make checkpoint-check
+step late_leaves_check make late-leaves-check
 
 wait $flow
 read -r flow_passed flow_failed flow_failures <build/ci/flow.result || true

@@ -192,7 +192,7 @@ $(TOP_BUILD)/extract/%.spef: $(TOP_BUILD)/%/txg_top.odb $(TOP_SUMS)/extract.sum
 # $(call top_eco_round,ROUND,FROM)
 define top_eco_round
 $$(eval $$(call top_sum,$(1),flow/top/eco.tcl flow/top/corners.tcl flow/top/fences.tcl flow/top/partition_latency.tcl \
-  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/common/clock_split.tcl flow/top/buffer_edit.tcl $(TOP_SDC) \
+  flow/common/eco_repair.tcl flow/common/slew_report.tcl flow/common/clock_split.tcl flow/top/buffer_edit.tcl flow/top/late_leaves.tcl $(TOP_SDC) \
   $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/$(1)/txg_top.odb: $(TOP_BUILD)/$(2)/txg_top.odb $(TOP_BUILD)/extract/$(2).spef $(TOP_SUMS)/$(1).sum
 	$$(call top_run,$(1),eco,ECO_FROM=$(2) ECO_NAME=$(1))

@@ -9,6 +9,7 @@
 source $::env(FLOW_DIR)/top/corners.tcl
 source $::env(FLOW_DIR)/common/eco_repair.tcl
 source $::env(FLOW_DIR)/top/buffer_edit.tcl
+source $::env(FLOW_DIR)/top/late_leaves.tcl
 set_thread_count 8
 source $::env(FLOW_DIR)/top/fences.tcl
 
@@ -641,21 +642,22 @@ if {$round ni {eco eco2}} {
       set latest_arrival $arrival
     }
   }
-  set leaf [[[sta::sta_to_db_pin $latest] getNet] getFirstOutput]
-  set leaf_inst [$leaf getInst]
-  set parent_net [[$leaf_inst findITerm A] getNet]
-  set parent [[$parent_net getFirstOutput] getInst]
-  set leaves {}
-  foreach iterm [$parent_net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [$iterm getInst]
-    }
+  set group [late_leaf_group $latest]
+  if {[dict exists $group reason]} {
+    puts $late_report [format "latest port register %s at %.1f ps at SS (mean %.1f ps): no driver added, since %s" \
+      [get_full_name $latest] $latest_arrival $mean [dict get $group reason]]
+    set leaves {}
+    set wire_delay 0.0
+  } else {
+    set leaf_inst [dict get $group leaf]
+    set parent [dict get $group parent]
+    set leaves [dict get $group leaves]
+    set wire_delay [expr {[get_property [get_pins [$leaf_inst getName]/A] arrival_max_rise]
+      - [get_property [get_pins [dict get $group parent_output]] arrival_max_rise]}]
+    puts $late_report [format "latest port register %s at %.1f ps at SS (mean %.1f ps), on %s behind %s, which drives %d leaves;\
+      wire delay to its leaf %.1f ps" [get_full_name $latest] $latest_arrival $mean [$leaf_inst getName] [$parent getName] \
+      [llength $leaves] $wire_delay]
   }
-  set wire_delay [expr {[get_property [get_pins [$leaf_inst getName]/A] arrival_max_rise]
-    - [get_property [get_pins [$parent getName]/Y] arrival_max_rise]}]
-  puts $late_report [format "latest port register %s at %.1f ps at SS (mean %.1f ps), on %s behind %s, which drives %d leaves;\
-    wire delay to its leaf %.1f ps" [get_full_name $latest] $latest_arrival $mean [$leaf_inst getName] [$parent getName] \
-    [llength $leaves] $wire_delay]
   if {[llength $leaves] >= 4 && $wire_delay > 30.0 && $latest_arrival > $mean + 40.0} {
     set before [dict create]
     set pins {}
@@ -741,6 +743,11 @@ if {$round ni {eco eco2 eco3}} {
     }
     set clock_iterm [sta::sta_to_db_pin $pin]
     set old_net [$clock_iterm getNet]
+    if {[$old_net getFirstOutput] eq "NULL"} {
+      puts $rehung_report [format "%s: %.1f ps at SS (mean %.1f ps), left: its clock net %s has no driving cell" \
+        [get_full_name $pin] $arrival $mean [$old_net getName]]
+      continue
+    }
     set old_driver [[$old_net getFirstOutput] getInst]
     set old_name [$old_driver getName]
     set source [clock_source [$old_net getFirstOutput]]
