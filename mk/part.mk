@@ -50,7 +50,7 @@ PART_SUMS := $(PART_BUILD)/sums
 # those sources or versions differs from the checkpoint's. With
 # PART_CHECKPOINT= (empty) it builds every stage from synthesis, and
 # make PART_CHECKPOINT= part-checkpoint-STAGE writes the checkpoint from it.
-PART_CHECKPOINT ?= eco3
+PART_CHECKPOINT ?= eco6
 PART_CHECKPOINT_ARCHIVE := checkpoints/txg_part_$(PART_CHECKPOINT).tar.xz
 PART_CHECKPOINT_STAGES := detail_route eco eco2 eco2_slew eco3 eco4 eco5 eco6
 # The stages' sums in build order, and the last that each checkpoint's stage reads

@@ -438,5 +438,15 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - 0
      - -
      - "make signoff from a clean clone, on the partition's checkpoint"
+   * - 30
+     - ``txg_part`` of run 23's RTL by ``make signoff`` from a clean clone, on its third ECO round's checkpoint
+     - the fourth to sixth ECO rounds routed, final stage and views; the sixth round's route kept as a checkpoint
+     - +7.41 (sixth round's session, after legalization)
+     - 0
+     - +8.00 (the same session)
+     - 0
+     - 0
+     - -
+     - "the partition's last three ECO rounds, final stage and views from the third round's checkpoint"
 
 Pictures: ``txg_part_place.png`` (the partition after placement, spine side to the west, run 3), ``txg_part_route.png`` (the partition's final layout with supplies hidden, run 26, drawn by ``flow/part/image.tcl``), ``txg_top_place.png`` (the top after placement, run 3) and ``txg_top_route.png`` (the top's final layout, run 22, drawn by ``flow/top/image.tcl``).
