@@ -34,7 +34,20 @@ The sixth round's route as the checkpoint
 
 ``checkpoints/txg_part_eco6.tar.xz`` (10,756,300 bytes) holds the sixth round's routed database, the stitch log, and the sums files of synthesis through the sixth round. The sums of synthesis through the slew swaps were written again in the build folder and equal the third round's archive byte for byte. It is the default checkpoint now, so a new build folder starts at the partition's final stage. Restored in a new clone with ``make part-eco6``, it gave a database equal byte for byte to this build's, a second ``make part-eco6`` had nothing to do, and ``make checkpoint-check`` passed on it. The checkpoints of the detailed route and the third round's route stay beside it.
 
+Sign-off
+--------
+
+``signoff run signoff/txg_part.toml -j 4 --record`` in the clone, beside the top's first stages, took 2,974 s and ended ``SIGNOFF PASS txg_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record``. The lock was not applicable because the clone had no locked limits beside it; ``signoff run signoff/txg_part.toml --only lock`` in the repository's own checkout passed (2 of 2 items). The figures are run 26's:
+
+::
+
+    figures: bench_beats_per_cycle=0.999 bench_cycles=5143 bench_whole_burst_beats_per_cycle=1 synth_cells=39692
+    die_area_um2=34040 core_area_um2=32592 cell_area_um2=7927.1 wire_length_um=4.9851e+05 power_mw=74.119
+    period_ns=0.94118 setup_slack_ns=0.007377 hold_slack_ns=0.00031 timed_endpoints=40044
+
+``--record`` wrote them to ``runs/signoff.csv``, which did not change. ``make scan-shift-part`` on sign-off's netlist passed: 8 chains holding all 9,203 scan flops, 1,478 shift cycles in 130 s.
+
 Not run here
 ------------
 
-The top was started from synthesis on these views when this record was written, and the partition's whole sign-off was running. Neither the top's layout, its sign-off, flat timing, the clock report nor the top's scan shift simulation ran to an end.
+The top was started from synthesis on these views and had reached its clock tree when this record was written. Its layout, its sign-off, flat timing, the clock report and the top's scan shift simulation did not run.

@@ -440,7 +440,7 @@ Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) with 
      - "make signoff from a clean clone, on the partition's checkpoint"
    * - 30
      - ``txg_part`` of run 23's RTL by ``make signoff`` from a clean clone, on its third ECO round's checkpoint
-     - the fourth to sixth ECO rounds routed, final stage and views; the sixth round's route kept as a checkpoint
+     - the fourth to sixth ECO rounds routed, final stage, views, ``SIGNOFF PASS txg_part`` and scan shift; the sixth round's route kept as a checkpoint
      - +7.41 (sixth round's session, after legalization)
      - 0
      - +8.00 (the same session)

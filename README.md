@@ -4,7 +4,7 @@ Colorado-TXG is the RDMA transmit gather engine of the DPU. It takes gather desc
 
 ![txg_top after routing: the four partitions in mirrored pairs beside the spine](runs/txg_top_route.png)
 
-The design is **not signed off**. The RTL is the one after commits `9a4c4c1`, `add8600` and `58660a2`, which mend three port defects (record "Run 23"). At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition of this RTL was laid out through six ECO rounds twice, with the same results, and its whole sign-off ended `SIGNOFF PASS txg_part` with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes (runs 26 and 27); neither build folder survived a change of machine. The top of this RTL reached its first ECO round on those partition views (runs 26 and 27), not its final stage, so it has no top sign-off, flat timing, clock report or top scan shift simulation. From the partition's checkpoints, `make signoff` in a clean clone rebuilt all six ECO rounds, the final stage and the views, each result equal to run 27's (runs 29 and 30). The sixth round's route is kept in the repository as the default checkpoint, from which the build goes on, with the third round's route (run 29) and the detailed route (run 28) beside it. The last top layout that finished is run 22's, of the RTL at commit `d378b45`, before the three mends: its whole sign-off ended `SIGNOFF OPEN txg_top`, open only on the bench's stream rate, and flat timing, the clock report and the scan shift passed. Every top layout figure below is of that layout. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The RTL is the one after commits `9a4c4c1`, `add8600` and `58660a2`, which mend three port defects (record "Run 23"). At RTL the bench passes every run, with 0.999 beats a cycle on the workload run and 1.000 on the whole-burst run against 0.9, and coverage at both levels and the mutants at the top pass. The partition of this RTL was laid out through six ECO rounds twice, with the same results, and its whole sign-off ended `SIGNOFF PASS txg_part` with setup +7.38 ps and hold +0.31 ps, the worst over the corners and modes (runs 26 and 27); neither build folder survived a change of machine. The top of this RTL reached its first ECO round on those partition views (runs 26 and 27), not its final stage, so it has no top sign-off, flat timing, clock report or top scan shift simulation. From the partition's checkpoints, `make signoff` in a clean clone rebuilt all six ECO rounds, the final stage and the views, each result equal to run 27's, and that build's whole sign-off ended `SIGNOFF PASS txg_part` with run 26's figures and its scan shift simulation passed (runs 29 and 30). The sixth round's route is kept in the repository as the default checkpoint, from which the build goes on, with the third round's route (run 29) and the detailed route (run 28) beside it. The last top layout that finished is run 22's, of the RTL at commit `d378b45`, before the three mends: its whole sign-off ended `SIGNOFF OPEN txg_top`, open only on the bench's stream rate, and flat timing, the clock report and the scan shift passed. Every top layout figure below is of that layout. The open items are listed below and in `signoff/pending`.
 
 **RTL freeze** was declared at commit `c77f0c8`: the netlist that it gives sets the partition's outline (the plan, section "Partition outline"). After freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL changed after freeze at commits `9a4c4c1`, `add8600` and `58660a2`, each for a failing testbench run (record "Run 23"), and the outline stays as it was.
 
@@ -68,7 +68,7 @@ The project needs the machine's `signoff` command (its sign-off, configured in `
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The layout of the current RTL is not finished. The top of this RTL has no final stage, so its whole sign-off, flat timing, the clock report (with the hold-buffer share over the whole design) and the top's scan shift simulation have not run on it. The last layout that finished at the top is run 22's, of the RTL at commit `d378b45`. The partial layout of the current RTL is the flow's at commit `bb1f38e`, whose scripts the build still runs: the partition reached its final stage, views, whole sign-off (`SIGNOFF PASS`) and scan shift simulation in runs 26 and 27, and the top, from synthesis on those views, its first ECO round's route in run 26 and its detailed route, with 0 violations, in run 27 (records "Run 26" and "Run 27"). Both levels together take longer to build than a working session (see `make signoff` below), and no build folder has survived a change of machine, so run 28 built the partition again from synthesis and keeps its detailed route (0 violations, the wire length of runs 25 to 27) as a checkpoint in `checkpoints/` (record "Run 28"). From it, `make signoff` in a clean clone built the first three ECO rounds with run 27's results (record "Run 29"), and from the third round's route the fourth to sixth rounds, the final stage and the views, again with run 27's results (record "Run 30"). The sixth round's route is now the default checkpoint. The whole top has not run from those views. The partition's hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; limiting fanout at placement would serve the next build from synthesis. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
+- The layout of the current RTL is not finished. The top of this RTL has no final stage, so its whole sign-off, flat timing, the clock report (with the hold-buffer share over the whole design) and the top's scan shift simulation have not run on it. The last layout that finished at the top is run 22's, of the RTL at commit `d378b45`. The partial layout of the current RTL is the flow's at commit `bb1f38e`, whose scripts the build still runs: the partition reached its final stage, views, whole sign-off (`SIGNOFF PASS`) and scan shift simulation in runs 26 and 27, and the top, from synthesis on those views, its first ECO round's route in run 26 and its detailed route, with 0 violations, in run 27 (records "Run 26" and "Run 27"). Both levels together take longer to build than a working session (see `make signoff` below), and no build folder has survived a change of machine, so run 28 built the partition again from synthesis and keeps its detailed route (0 violations, the wire length of runs 25 to 27) as a checkpoint in `checkpoints/` (record "Run 28"). From it, `make signoff` in a clean clone built the first three ECO rounds with run 27's results (record "Run 29"), and from the third round's route the fourth to sixth rounds, the final stage and the views, again with run 27's results, then the partition's sign-off (`SIGNOFF PASS`) and scan shift simulation (record "Run 30"). The sixth round's route is now the default checkpoint. The whole top has not run from those views. The partition's hold at FF (+0.31 ps, on an input port's path, against the port budget) leaves less margin than the 4 to 6 ps by which flat timing can read worse inside a partition; only flat timing shows whether the top's real paths keep it. Placement's repair still leaves nets of about a hundred loads on one driver, which the fifth round splits; limiting fanout at placement would serve the next build from synthesis. The top's ECO rounds were written against run 18's to 22's layouts; whether each is still needed on the new layout shows when it runs, and a script that is no longer needed stays in `flow/top/` outside the build, with the commit (`04cf48e`) at which it last ran.
 - The edge-6 bound is missed under bank conflicts: the read-path test (`make read-path`, which fails: 159 of every 1000 halves are late, the worst at edge 12), the staging unit bench (`tests/unit/staging/run.sh`, which fails) and the pipeline model (`make model`, whose deadline run is kept as one that must fail) all show it. These tests stay outside CI as listed misses. It needs a shorter write path, an architecture change for review.
 - One-beat bursts meet the rate but ask more of the memories: each read port must accept an address in at least 90% of cycles, and at the goal rate a block keeps about 540 host and 135 device bursts outstanding (Colorado-TXG design review, T1 and T2). No run holds `arready` low while measuring the rate, and the testbench's memories take any number of outstanding bursts. A memory that gathers beats of one ID before it returns them makes runs of one partition and slows the port (T3), and that order is not run either.
 - `make signoff` builds both levels to GDS and runs the whole sign-off of each, flat timing, the clock report and the scan shift simulations. It has not been run from a clean checkout to its end. From a clean clone it builds the partition from its checkpoint. On 15 cores at 2.00 GHz the partition's six ECO rounds took 71 to 89 minutes a route (runs 29 and 30), and its final stage and views five minutes from the sixth round's route, which is now the default checkpoint. From there the top takes about twenty hours from synthesis on that machine (run 26's eight and a half hours at 2.2 to 2.6 times), longer than a working session. It goes on from the stages kept in the build folder.
